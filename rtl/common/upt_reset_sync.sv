@@ -1,0 +1,64 @@
+// Reset synchronizer: asserts within two edges of the pin, releases after HOLD_CYCLES more.
+module upt_reset_sync #(
+  parameter int HOLD_CYCLES = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  // ASYNCHRONOUS STAGES
+  // Kit flip-flops with an asynchronous clear and set: scan flip-flops have neither.
+  logic first_qn;
+  logic second_qn;
+
+  DFFASRHQNx1_ASAP7_75t_L u_first (
+    .CLK    (clk),
+    .D      (1'b1),
+    .RESETN (rst_n),
+    .SETN   (1'b1),
+    .QN     (first_qn)
+  );
+
+  DFFASRHQNx1_ASAP7_75t_L u_second (
+    .CLK    (clk),
+    .D      (first_qn),
+    .RESETN (1'b1),
+    .SETN   (rst_n),
+    .QN     (second_qn)
+  );
+
+  // SYNCHRONOUS ASSERTION
+  // Two plain stages make assertion as well as release land on a clock edge, so that
+  // every register and memory enable of the domain sees the reset in the same cycle.
+  logic released_meta;
+  logic released;
+
+  always_ff @(posedge clk) begin
+    released_meta <= second_qn;
+    released      <= released_meta;
+  end
+
+  // RELEASE HOLD
+  localparam int COUNT_W = $clog2(HOLD_CYCLES + 1);
+
+  logic [COUNT_W-1:0] hold_count;
+  logic               hold_reset;
+
+  always_ff @(posedge clk) begin
+    if (!released) begin
+      hold_count <= COUNT_W'(HOLD_CYCLES);
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_reset <= !released || (hold_count != '0);
+  end
+
+  // Test mode hands the reset to the tester's pin, around the unscanned stages.
+  assign reset = test_mode ? !rst_n : hold_reset;
+
+endmodule
