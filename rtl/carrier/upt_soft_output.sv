@@ -1,8 +1,7 @@
-// Interface stub.
+// Soft-bit output register on the free-running core clock.
 module upt_soft_output
   import kilauea_upt_pkg::*;
 (
-
   input  logic        clk,
   input  logic        reset,
   input  logic [19:0] cr_data,
@@ -14,10 +13,22 @@ module upt_soft_output
   output logic        sb_abort
 );
 
-  assign sb_data = '0;
-  assign sb_valid = '0;
-  assign sb_first = '0;
-  assign sb_last = '0;
-  assign sb_abort = '0;
+  always_ff @(posedge clk) begin
+    sb_data <= cr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sb_valid <= 1'b0;
+      sb_first <= 1'b0;
+      sb_last  <= 1'b0;
+      sb_abort <= 1'b0;
+    end else begin
+      sb_valid <= cr_tag.valid;
+      sb_first <= cr_tag.first;
+      sb_last  <= cr_tag.last;
+      sb_abort <= cr_tag.abort;
+    end
+  end
 
 endmodule
