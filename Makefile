@@ -1,0 +1,116 @@
+include tools/tools.mk
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_RESULTS ?= build/flow
+FLOW_NETLIST ?= build/synth/kilauea_upt.v
+FLOW_SDC     ?= constraints/flow.sdc
+FLOW_THREADS ?= 8
+PYTHON_EXE   ?= python3
+
+export PLATFORM_DIR FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
+
+R := $(FLOW_RESULTS)
+COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
+
+.PHONY: floorplan pdn place cts route finish views flow eco check-floorplan clock-report vt-mix picture clean-flow FORCE
+
+flow: views
+floorplan: $(R)/1_floorplan.odb
+pdn: $(R)/2_pdn.odb
+place: $(R)/3_place.odb
+cts: $(R)/4_cts.odb
+route: $(R)/5_route.odb
+finish: $(R)/6_final.gds
+views: $(R)/views/kilauea_upt.lef
+eco: $(R)/7_eco.odb
+
+FORCE:
+
+# INPUT STAMPS
+# A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when one differs, so make sees a new date only then.
+$(R)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(R)/1_floorplan.inputs: $(COMMON) flow/floorplan.tcl flow/scan.tcl $(FLOW_NETLIST)
+$(R)/2_pdn.inputs: $(COMMON) flow/pdn.tcl $(R)/1_floorplan.odb
+$(R)/3_place.inputs: $(COMMON) flow/place.tcl flow/scan.tcl $(R)/2_pdn.odb
+$(R)/4_cts.inputs: $(COMMON) flow/cts.tcl $(R)/3_place.odb
+$(R)/5_route.inputs: $(COMMON) flow/route.tcl $(R)/4_cts.odb
+$(R)/6_final.inputs: $(COMMON) flow/finish.tcl scripts/merge_gds.py $(R)/5_route.odb
+$(R)/views.inputs: $(COMMON) flow/views.tcl $(R)/6_final.odb
+
+# STAGES
+define stage
+	@mkdir -p $(R)/logs
+	@echo "$(1): started $$(date +%T)"
+	@start=$$(date +%s); \
+	if $(PNR) -exit flow/$(1).tcl > $(R)/logs/$(2).log 2>&1; then \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -25 $(R)/logs/$(2).log; echo "$(1): failed, see $(R)/logs/$(2).log"; exit 1; \
+	fi
+endef
+
+$(R)/1_floorplan.odb: $(R)/1_floorplan.inputs
+	$(call stage,floorplan,1_floorplan)
+
+$(R)/2_pdn.odb: $(R)/2_pdn.inputs
+	$(call stage,pdn,2_pdn)
+
+$(R)/3_place.odb: $(R)/3_place.inputs
+	$(call stage,place,3_place)
+
+$(R)/4_cts.odb: $(R)/4_cts.inputs
+	$(call stage,cts,4_cts)
+
+$(R)/5_route.odb: $(R)/5_route.inputs
+	$(call stage,route,5_route)
+
+$(R)/6_final.odb: $(R)/6_final.inputs
+	$(call stage,finish,6_final)
+
+$(R)/6_final.gds: $(R)/6_final.odb
+	$(PYTHON_EXE) scripts/merge_gds.py $(R)/6_final.def $@
+
+# Each corner's timing view is written in a session of its own: with several corners loaded, the
+# fast view takes the slow corner's clock-to-output.
+$(R)/views/kilauea_upt.lef: $(R)/views.inputs
+	@mkdir -p $(R)/views $(R)/logs
+	@for corner in tt ff ss; do \
+	  echo "views: $$corner"; \
+	  FLOW_CORNERS=$$corner $(PNR) -exit flow/views.tcl > $(R)/logs/views_$$corner.log 2>&1 \
+	    || { tail -25 $(R)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# An ECO round repairs timing on the extracted final layout and writes 7_eco beside it.
+$(R)/7_eco.inputs: $(COMMON) flow/eco.tcl $(R)/6_final.odb
+$(R)/7_eco.odb: $(R)/7_eco.inputs
+	$(call stage,eco,7_eco)
+
+# CHECKS AND PICTURES
+CHECK_STAGES ?= 1_floorplan 3_place
+check-floorplan: $(foreach stage,$(CHECK_STAGES),$(R)/$(stage).odb)
+	for stage in $(CHECK_STAGES); do CHECK_STAGE=$$stage $(PNR) -exit scripts/check_floorplan.tcl || exit 1; done
+
+REPORT_STAGE ?= 6_final
+clock-report: $(R)/$(REPORT_STAGE).odb
+	for corner in ss ff; do \
+	  FLOW_CORNERS=$$corner REPORT_STAGE=$(REPORT_STAGE) $(PNR) -exit scripts/clock_report.tcl > $(R)/logs/clock_$$corner.log 2>&1 \
+	    || { tail -15 $(R)/logs/clock_$$corner.log; exit 1; }; \
+	  cat $(R)/clock_$$corner.rpt; \
+	done
+
+vt-mix: $(R)/6_final.odb
+	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
+
+LAYOUT_DEF ?= $(lastword $(sort $(wildcard $(R)/[1-6]_*.def)))
+picture:
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(basename $(LAYOUT_DEF)).png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_picture.tcl
+
+clean-flow:
+	rm -rf $(R)
