@@ -76,7 +76,7 @@ Every rotation derotates by a phase p. With (c, s) = ``unit_phasor(p)``:
 * re = floor((vI c + vQ s + 64) / 128)
 * im = floor((vQ c - vI s + 64) / 128)
 
-The magnitude does not grow beyond 11 bits (|z| is at most 511 x sqrt(2)), so
+The magnitude does not grow beyond 11 bits (the magnitude of z is at most 511 x sqrt(2)), so
 no saturation is needed.
 
 NCO and derotation
@@ -98,7 +98,7 @@ metric repeats every quarter turn, these cover all phases.
 
 1. Test rotation. t_b = r derotated by psi_b, both polarizations.
 2. Deviation. For each of the four components v of t_b (XI, XQ, YI, YQ),
-   d = |v| - R, limited to -63 to 63, where R = ``cfg_ref_level``. The
+   d = abs(v) - R, limited to -63 to 63, where R = ``cfg_ref_level``. The
    nearest QPSK point of t_b is (sign(vI) R, sign(vQ) R), so d is the
    distance of the component to it.
 3. Symbol metric. m_b(n) = sum over the four components of floor(d^2 / 16),

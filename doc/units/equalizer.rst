@@ -115,7 +115,7 @@ With c the phasor of ``lms_phase`` and s the sign taken as -1 below zero and
    These are the signs of z derotated by -``lms_phase``.
 2. Decision in the equalizer frame. With P = R cos and Q = R sin,
    DI = floor((sI P - sQ Q + 64) / 128) and DQ = floor((sI Q + sQ P + 64) / 128).
-3. Error. eI = DI - zI and eQ = DQ - zQ. |D| is at most 363, so e lies
+3. Error. eI = DI - zI and eQ = DQ - zQ. The magnitude of D is at most 363, so e lies
    within -875 to 875.
 4. Gradient for tap k of filter hab (output a, input b). With w = w_b[k],
    gI = eI wI + eQ wQ and gQ = eQ wI - eI wQ, which is e_a conj(w).
