@@ -12,7 +12,7 @@ package kilauea_upt_pkg;
 
   // DATAPATH FORMATS
   localparam int SAMPLE_W  = 8;       // interpolated sample, 4 times the ADC scale
-  localparam int TAPS      = 3;       // complex T/2-spaced taps per filter, 2 to 4
+  localparam int TAPS      = 2;       // complex T/2-spaced taps per filter, 2 to 4 (2 is nearest the planned size)
   localparam int TAP_W     = 14;      // stored tap component, 1.0 = 2**12
   localparam int TAP_ACC_W = 20;      // tap accumulator, 6 bits below the stored LSB
   localparam int EQ_W      = 10;      // equalizer output component, saturated

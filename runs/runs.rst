@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack figures are at the slow
+corner in the func mode. Hold is the worst hold slack over both corners.
+Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001 synthesis, TAPS = 3
+     - c40cdfc
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,678
+     - 10,286
+   * - 001 synthesis, TAPS = 2
+     - c40cdfc
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63,038
+     - 8,881
