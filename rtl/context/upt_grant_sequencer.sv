@@ -267,8 +267,9 @@ module upt_grant_sequencer
   assign units_enable = unit_enable_q || accept;
 
   // PRELOAD TIMING
+  // A reset that is still unknown from a four-state start disables the checks like an asserted one.
   // Acceptance is sampled at edge 2 and preload_valid at edge 5, the edge that loads the units.
-  preload_on_edge_five : assert property (@(posedge clk) disable iff (reset) $past(accept, 3) |-> preload_valid);
-  preload_only_after_grant : assert property (@(posedge clk) disable iff (reset) preload_valid |-> $past(accept, 3));
+  preload_on_edge_five : assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(accept, 3) |-> preload_valid);
+  preload_only_after_grant : assert property (@(posedge clk) disable iff (reset !== 1'b0) preload_valid |-> $past(accept, 3));
 
 endmodule

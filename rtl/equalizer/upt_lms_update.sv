@@ -272,10 +272,11 @@ module upt_lms_update
   assign capture_taps = taps;
 
   // ASSERTIONS
+  // A reset that is still unknown from a four-state start disables the checks like an asserted one.
   // An accumulator write enabled in the cycle before edge T+7 lands exactly
   // LMS_LOOP edges after the eq_out register edge T of its symbol.
-  tap_update_delay : assert property (@(posedge clk) disable iff (reset) $past(eq_tag.valid, LMS_LOOP - 1) |-> update_enable);
-  tap_update_source : assert property (@(posedge clk) disable iff (reset) update_enable |-> $past(eq_tag.valid, LMS_LOOP - 1));
-  tap_single_writer : assert property (@(posedge clk) disable iff (reset) !(preload_valid && update_enable));
+  tap_update_delay : assert property (@(posedge clk) disable iff (reset !== 1'b0) $past(eq_tag.valid, LMS_LOOP - 1) |-> update_enable);
+  tap_update_source : assert property (@(posedge clk) disable iff (reset !== 1'b0) update_enable |-> $past(eq_tag.valid, LMS_LOOP - 1));
+  tap_single_writer : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(preload_valid && update_enable));
 
 endmodule
