@@ -223,7 +223,9 @@ module upt_lms_update
     for (int f = 0; f < FILTERS; f++) begin
       for (int k = 0; k < TAPS; k++) begin
         for (int c = 0; c < 2; c++) begin
-          total = (TAP_ACC_W+1)'(accumulator[f][k][c]) + (TAP_ACC_W+1)'(step_6[f][k][c] >>> 1) + (TAP_ACC_W+1)'(step_6[f][k][c][0]);
+          // The rounding bit is zero-extended by concatenation: some readers extend a bit-select of a
+          // signed element with its sign.
+          total = (TAP_ACC_W+1)'(accumulator[f][k][c]) + (TAP_ACC_W+1)'(step_6[f][k][c] >>> 1) + {{TAP_ACC_W{1'b0}}, step_6[f][k][c][0]};
           if (total > ACC_MAX) begin
             accumulator_next[f][k][c] = ACC_MAX[TAP_ACC_W-1:0];
           end else if (total < ACC_MIN) begin
