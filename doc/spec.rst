@@ -30,43 +30,46 @@ The data flows west to east. Lane words enter on the west edge, the
 equalizer and its update engine sit in the middle above the context macros,
 and the soft bits leave on the east edge.
 
-===================  ==================================================  =======
-Unit                 Contents                                            Cells
-===================  ==================================================  =======
-Lane ingress (x4)    16-word x 24-bit elastic buffer in flops per lane,  6,000
+===================  ==================================================  =======  ===========
+Unit                 Contents                                            Planned  Synthesized
+===================  ==================================================  =======  ===========
+Lane ingress (x4)    16-word x 24-bit elastic buffer in flops per lane,  6,000    7,923
                      written on the lane clock. 5-bit write and read
                      pointers crossing in Gray code. One read pointer
                      shared by the four lanes. Deskew of 0 to 15
                      samples per lane. Fill monitor and slip counter.
-Timing loop          8 linear interpolators (4 lanes x 2 outputs) over   3,500
+Timing loop          8 linear interpolators (4 lanes x 2 outputs) over   3,500    3,406
                      a 6-sample window, Gardner detector summed over
                      both polarizations, PI loop filter, phase
                      accumulator.
-Butterfly equalizer  hxx, hxy, hyx and hyy with ``TAPS`` complex         12,000
+Butterfly equalizer  hxx, hxy, hyx and hyy with ``TAPS`` complex         12,000   10,088
                      T/2-spaced taps each, 4 x ``TAPS`` complex
                      multipliers, output at the symbol rate.
-DD-LMS engine        Decision and error in the derotated frame, error    11,000
+DD-LMS engine        Decision and error in the derotated frame, error    11,000   13,710
                      rotated back, error x conj(input) for each tap,
                      step 2^-``mu_shift``, tap accumulators.
-Carrier recovery     Frequency NCO and integrator, blind phase search    11,500
+Carrier recovery     Frequency NCO and integrator, blind phase search    11,500   18,355
                      with 8 test phases per quadrant over 9 symbols,
                      unwrap with slip count, preamble search and
                      quadrant decision, final derotation, LLR mapper,
                      output register.
-Context manager      Grant register, preload and write-back sequencer,   4,500
+Context manager      Grant register, preload and write-back sequencer,   4,500    7,162
                      capture and write registers, APB slave, toggle
                      handshake, register file, indirect SRAM access,
                      statistics.
-Total                Before clock tree, scan and repair                  48,500
-===================  ==================================================  =======
+Total                Before clock tree, scan and repair                  48,500   62,609
+===================  ==================================================  =======  ===========
 
-The clock tree and repair add about 10%, among them about five hold buffers
-on each of the 636 SRAM input pins. That gives about 53,000 placed cells, 6%
-above the 50,000 planned and within the accuracy of these estimates. ``TAPS``
-is planned at 3 and accepted from 2 to 4. After the first full synthesis the
-cells are counted and ``TAPS`` is set within that range to come nearest
-50,000. If no setting comes near, this table is corrected, and nothing is
-padded or cut.
+The planned column is the first estimate, at three taps. The synthesized
+column is at ``TAPS`` = 2: each unit alone for the rows, the whole block for
+the total (run 001 and the synthesis of the routed run). ``TAPS`` was set
+within 2 to 4 to come nearest 50,000 placed cells. Three taps gave 72,678
+cells and two gave 63,038, so neither comes near, and we took two and
+corrected this table rather than pad or cut. The estimate missed mainly in
+the multipliers, which are split into 4-bit halves to close 1.0 GHz, and in
+the carrier's eight test rotations. Two T/2-spaced taps span one symbol,
+which is enough without bulk dispersion at access reach. The clock tree,
+scan and repair add about 7% more.
 
 The algorithms follow two papers. The butterfly and its decision-directed
 update are those of "Analysis of Signal Processing Techniques for Optical
@@ -126,14 +129,22 @@ cycles. The loop takes 7 and keeps one in reserve.
 Cycle  Step
 =====  ===============================================================
 0      Equalizer output register (``eq_out``)
-1      Derotation by ``lms_phase``, the NCO phase for the symbol plus
-       the newest blind-phase-search estimate available
-2      Decision and error
-3      Error rotated back
+1      Phasor look-up for ``lms_phase``, the NCO phase for the symbol
+       plus the newest blind-phase-search estimate available
+2      Decision from the signs of the derotated output, and the
+       reference level times the cosine and sine
+3      Error: the decision turned back into the equalizer frame, minus
+       the output
 4, 5   Error x conj(window) in a two-stage multiplier array
 6      Scaling by 2^-``mu_shift`` and accumulation
 7      Tap register written
 =====  ===============================================================
+
+The plan derotated the output in cycle 1 and rotated the error back in
+cycle 3. Because ``lms_phase`` arrives in cycle 1 and the table and a complex
+multiply do not fit one cycle together, the look-up takes cycle 1 and only
+the decision is turned back into the equalizer frame. This equals rotating
+the error back, up to rounding.
 
 Two stages are given to the multiplier because an 8x14 multiply with its
 accumulate does not fit one cycle at the slow corner (about 12 to 15 gate
