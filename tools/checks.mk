@@ -1,0 +1,72 @@
+# The including Makefile keeps its own default goal.
+checks_including_goal := $(.DEFAULT_GOAL)
+
+POPPY ?= poppy
+CHECK_SEED ?= 1
+CHECK_THREADS ?= 2
+
+# MODELS
+# The kit models carry RVT names alone, so each run writes an LVT and SLVT copy under build/.
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# SCAN SHIFT
+# The default netlist is remade by the placement when it is stale. A netlist given on the
+# command line is taken as it is.
+SCAN_DIR := build/scan
+SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_STAGE := $(if $(filter file,$(origin SCAN_NETLIST)),$(SCAN_NETLIST:.v=.odb))
+
+.PHONY: scan-check reset-check reset-check-rtl reset-check-netlist
+
+scan-check: $(SCAN_STAGE) $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/cell_models.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/scan_chains_pkg.sv $(SCAN_DIR)/scan_check.rpt
+	@start=$$(date +%s); status=0; \
+	python3 tests/scan/cell_models.py $(SCAN_DIR)/cells.v > /dev/null || exit 1; \
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_DIR)/cells.v $(MACRO_MODELS) \
+	  --package $(SCAN_DIR)/scan_chains_pkg.sv --report $(SCAN_DIR)/trace.rpt > /dev/null || status=1; \
+	printf '%s\n' $(SCAN_DIR)/cells.v $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_DIR)/scan_chains_pkg.sv \
+	  tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/files.f; \
+	$(POPPY) sim -f $(SCAN_DIR)/files.f --top scan_shift_tb -nospecify --seed $(CHECK_SEED) \
+	  --threads $(CHECK_THREADS) > $(SCAN_DIR)/shift.log 2>&1 || status=1; \
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log || status=1; \
+	{ cat $(SCAN_DIR)/trace.rpt 2> /dev/null || echo "trace failed to run"; echo; \
+	  grep -E "^chain|SCAN SHIFT|ERROR" $(SCAN_DIR)/shift.log || echo "shift simulation failed to run"; \
+	  echo; echo "scan check $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	} > $(SCAN_DIR)/scan_check.rpt; \
+	cat $(SCAN_DIR)/scan_check.rpt; exit $$status
+
+# RESET
+# The RTL runs with the project's models of the kit cells it instantiates, a netlist with
+# the kit's own models. The default netlist is the newest that the flow has written.
+RESET_DIR := build/reset
+RESET_NETLIST ?= $(or $(shell ls -t build/flow/[3-7]_*.v 2> /dev/null | head -1),build/flow/3_place.v)
+
+reset-check: reset-check-rtl reset-check-netlist
+
+define run_reset_check
+	@mkdir -p $(RESET_DIR)/$(1)
+	@rm -f $(RESET_DIR)/$(1).rpt
+	@start=$$(date +%s); status=0; \
+	printf '%s\n' $(2) tests/reset/reset_check_tb.sv > $(RESET_DIR)/$(1)/files.f; \
+	$(POPPY) sim -f $(RESET_DIR)/$(1)/files.f --top reset_check_tb $(3) --seed $(CHECK_SEED) \
+	  --threads $(CHECK_THREADS) > $(RESET_DIR)/$(1)/sim.log 2>&1 || status=1; \
+	grep -q "^RESET CHECK PASS" $(RESET_DIR)/$(1)/sim.log || status=1; \
+	{ echo "design $(4)"; echo; \
+	  grep -E "core cycles|unknown control|APB read|RESET CHECK|ERROR" $(RESET_DIR)/$(1)/sim.log \
+	    || echo "reset simulation failed to run"; \
+	  echo; echo "reset check $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	} > $(RESET_DIR)/$(1).rpt; \
+	cat $(RESET_DIR)/$(1).rpt; exit $$status
+endef
+
+reset-check-rtl: design.json $(CHECK_RTL_FILES) tb/models/upt_kit_cells.v tests/reset/reset_check_tb.sv
+	$(call run_reset_check,rtl,$(CHECK_RTL_FILES) $(MACRO_MODELS) tb/models/upt_kit_cells.v,,RTL of design.json)
+
+reset-check-netlist: $(RESET_NETLIST) tests/scan/cell_models.py tests/reset/reset_check_tb.sv
+	@mkdir -p $(RESET_DIR)/netlist
+	@python3 tests/scan/cell_models.py $(RESET_DIR)/netlist/cells.v > /dev/null
+	$(call run_reset_check,netlist,$(RESET_DIR)/netlist/cells.v $(MACRO_MODELS) $(RESET_NETLIST),-nospecify,$(RESET_NETLIST))
+
+.DEFAULT_GOAL := $(checks_including_goal)
