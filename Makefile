@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/checks.mk
+include .ci/ci.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
