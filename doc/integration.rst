@@ -137,8 +137,9 @@ Test
 The 13 mux-D scan chains are numbered by their ``scan_in`` and ``scan_out``
 bits. Chains 0 to 7 run on ``core_clk``, chains 8 to 11 on ``lane0_clk`` to
 ``lane3_clk`` and chain 12 on ``apb_clk``. Shift runs at 10 ns on all clocks
-with ``scan_en`` and ``test_mode`` at 1. In test mode the clock gates are open
-and each domain takes its reset from its pin.
+with ``scan_en`` and ``test_mode`` at 1. In test mode the clock gates are open.
+Every register resets through its D input, which the scan enable overrides
+during shift, so the resets need no path around their synchronizers.
 
 Hand-off views
 ==============

@@ -721,9 +721,10 @@ Test structures
 
 Mux-D scan replaces all flip-flops with scan flip-flops (``SDFH*``) except
 the two kit stages of each reset synchronizer, which need an asynchronous set
-and clear that the scan flip-flops lack. In test mode the reset of the domain
-is taken from its pin around those stages, and the clock gates are held
-open.
+and clear that the scan flip-flops lack. Every other register resets through
+its D input, which the scan enable overrides during shift, so the reset needs
+no path around the synchronizer in test mode. The clock gates are held open
+by ``test_mode``.
 
 =================================  ==========  ================  ==============================
 Domain                             Chains      Flip-flops each   Note

@@ -58,14 +58,12 @@ module kilauea_upt
   upt_reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
     .reset     (core_reset)
   );
 
   upt_reset_sync u_apb_reset_sync (
     .clk       (apb_clk),
     .rst_n     (apb_rst_n),
-    .test_mode (test_mode),
     .reset     (apb_reset)
   );
 

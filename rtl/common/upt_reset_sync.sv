@@ -1,10 +1,9 @@
-// Reset synchronizer: asserts within two edges of the pin, releases after HOLD_CYCLES more.
+// Reset synchronizer: asserts on a clock edge soon after the pin, releases HOLD_CYCLES edges after it.
 module upt_reset_sync #(
   parameter int HOLD_CYCLES = 32
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic reset
 );
 
@@ -54,11 +53,12 @@ module upt_reset_sync #(
     end
   end
 
+  // Every register of the domain resets through its D input, which the scan enable overrides
+  // while the chains shift, so the reset needs no test-mode path around these stages.
   always_ff @(posedge clk) begin
     hold_reset <= !released || (hold_count != '0);
   end
 
-  // Test mode hands the reset to the tester's pin, around the unscanned stages.
-  assign reset = test_mode ? !rst_n : hold_reset;
+  assign reset = hold_reset;
 
 endmodule
