@@ -38,3 +38,13 @@ Area is the standard-cell area without macros.
      - n/a
      - 63,038
      - 8,881
+   * - 002 first routed block, whole sign-off
+     - 6e5bdc5
+     - GDS, sign-off FAIL
+     - -211
+     - -5,110
+     - +4.6
+     - 0
+     - 0
+     - 70,694
+     - 10,414
