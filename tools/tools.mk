@@ -23,7 +23,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/kilauea_upt.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc)
+# Synthesis reruns when the content of its inputs changes, not their dates: the stamp holds their
+# hashes and is rewritten only when one differs.
+$(SYNTH_DIR)/synth.inputs: tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc) SYNTH_STAMP_FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out SYNTH_STAMP_FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: SYNTH_STAMP_FORCE
+SYNTH_STAMP_FORCE:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_FILES="$(RTL_FILES)" \
 	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
