@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include .ci/ci.mk
+include signoff/signoff.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

@@ -4,7 +4,7 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-place ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
 # The layout runs in a folder of its own, so that CI leaves the working flow alone.
@@ -22,7 +22,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/kilauea_upt.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j 4
+	signoff run signoff/kilauea_upt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)
@@ -35,5 +35,8 @@ ci-early:
 
 ci-floorplan:
 	$(CI_MAKE) check-floorplan FLOW_RESULTS=$(CI_FLOW)
+
+ci-scan:
+	$(CI_MAKE) scan-check SCAN_NETLIST=$(CI_FLOW)/3_place.v
 
 endif
