@@ -10,8 +10,9 @@ reported only faults that they could show with a failing case. The plan was
 then fixed, and the specification carries the fixes. Rows R1 to R14 are that
 review. Rows S1 to S6 come from a second review of the fixed plan.
 
-Runs and scripts that do not exist yet are marked planned. Bench runs are
-named as in the verification plan of the specification.
+Bench runs are named by their ``+test=`` plusarg. Every run named here
+passes on the RTL at commit ed0efc3, and the unit benches pass on their
+units.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +33,9 @@ named as in the verification plan of the specification.
      - The elastic buffers, the shared read pointer, its Gray encoder and the
        pointer synchronizers run at all times. Only the units after the
        ingress are gated, from grant edge 1.
-     - Drifting lanes run, with gaps shorter than 16 words and of at least
-       1 us (planned)
+     - ``drift`` run, with gaps of 36 symbols (18 words, the shortest that
+       ``GAP_MIN`` allows) and of 1,000 symbols: zero slips, constant ingress
+       latency. Ingress unit bench, idle periods of 6 and 600 words.
    * - R2
      - Toggle handshake, one side reset alone. A core reset with an access in
        flight returns ``apb_pslverr``, after which the core performs the
@@ -45,9 +47,9 @@ named as in the verification plan of the specification.
        synchronized into the other domain). No new request starts until both
        sides are idle. ``apb_pslverr`` is given without a request toggle.
        Both resets are in the message-level model.
-     - Message-level model ``formal/context_messages.m``. Core reset and APB
-       reset runs, each with an access in the first cycle after the reset
-       (planned).
+     - Message-level model ``formal/context_messages.m``. ``core_reset``
+       and ``apb_reset`` runs, each with an access in the first cycle after
+       the reset.
    * - R3
      - The lane resets had no timing. A release that falls in the recovery
        window of one lane starts that lane a word (4 samples, 2 symbols)
@@ -57,9 +59,9 @@ named as in the verification plan of the specification.
      - Lane resets are synchronous inputs on their lane clocks with the lane
        data budget. The ADC interface releases all four on the same word, as
        the integration notes require.
-     - Constraints of ``lane<k>_rst_n`` in both modes. Lane reset run with
-       the four lanes released on one word at independent phase extremes
-       (planned).
+     - Constraints of ``lane<k>_rst_n`` in both modes. Every run starts
+       with the four lanes released on one word at independent phase
+       extremes.
    * - R4
      - A lane reset alone mid-burst aborts the burst, but LMS keeps adapting
        on invalid samples and the write-back stores divergent taps. Each later grant
@@ -69,8 +71,8 @@ named as in the verification plan of the specification.
        synchronizer. While a lane is in reset or misaligned, a burst ends with
        ``sb_abort``, its write-back is dropped, grants are dropped and
        counted, and a sticky status bit is set.
-     - Lane reset run, with the context read back over APB and grants counted
-       until a joint lane reset (planned)
+     - ``lane_reset`` run, with the context read back over APB and grants
+       counted until a joint lane reset
    * - R5
      - The scan flip-flops have no asynchronous clear. Clock gates closed at
        reset leave gated units, and ``sb_valid``, unknown until the first
@@ -79,16 +81,16 @@ named as in the verification plan of the specification.
      - All registers reset synchronously from a synchronizer that holds reset
        for longer than the pipeline depth. Each gate enable is ORed with the
        reset. The ``sb_*`` flags are free-running registers.
-     - Four-state reset simulation ``tests/reset/reset_check_tb.sv``. Core
-       reset run, mid-burst (planned).
+     - Four-state reset check (``make reset-check``) on the RTL and the
+       netlist. ``core_reset`` run, mid-burst.
    * - R6
      - The write-back took the error magnitude and slip count at tap-update
        time, before the carrier had decided the last symbols.
      - minor
      - Each unit captures its state when the last symbol has left it, and the
        statistics are written after the carrier flags its last symbol.
-     - Review cases run, a burst ending in a forced phase jump whose slip
-       appears in ``u_slip`` (planned)
+     - ``review`` run, a burst ending in a 45 degree phase jump whose slip
+       appears in ``u_slip``
    * - R7
      - An APB reset alone returned the configuration registers to reset values
        while the core kept its shadow copies. Reads disagreed with the values
@@ -97,8 +99,7 @@ named as in the verification plan of the specification.
      - minor
      - Configuration registers live in the core domain only. An APB reset
        clears the bus interface and its half of the handshake.
-     - APB reset run, configuration read back and traffic undisturbed
-       (planned)
+     - ``apb_reset`` run, configuration read back and traffic undisturbed
    * - R8
      - The stored carrier phase carries no quadrant across a burst gap, and
        the phase search is blind to multiples of 90 degrees. A burst at 200
@@ -107,8 +108,8 @@ named as in the verification plan of the specification.
      - serious
      - A quadrant decision per polarization and burst from the known preamble
        (pattern and length in registers), applied to the rest of the burst.
-     - Review cases run, one burst per quadrant relative to the stored phase,
-       bit for bit against the model (planned). Carrier unit bench (planned).
+     - ``review`` run, one burst per quadrant relative to the stored phase,
+       bit for bit against the model. Carrier unit bench.
    * - R9
      - Nothing adapted the stored frequency offset. With 8 MHz of residual
        offset the LMS reference, about 10 symbols old, is 29 degrees off. At
@@ -116,8 +117,8 @@ named as in the verification plan of the specification.
      - serious
      - A frequency integrator driven by the unwrapped phase steers the NCO
        during the burst and is written back as the ONU offset.
-     - Review cases run, 0.008 and 0.0125 turns per symbol from a stored 0,
-       with the next burst of that ONU starting locked (planned)
+     - ``review`` run, 0.008 and 0.0125 turns per symbol from a stored 0,
+       two bursts each, the second starting from the written-back offset
    * - R10
      - An APB write to one word of the ONU in progress (a cleared slip count)
        dropped the whole write-back of that burst, and the adapted taps were
@@ -125,9 +126,9 @@ named as in the verification plan of the specification.
      - serious
      - A 6-bit mask of the macros that APB wrote for the ONU in progress. The
        write-back skips those words only.
-     - Message-level model ``formal/context_messages.m``. APB collisions run,
-       clearing ``u_slip`` of the live ONU and reading back its taps
-       (planned).
+     - Message-level model ``formal/context_messages.m``.
+       ``apb_collisions`` run, writing ``u_slip`` of the live ONU and reading
+       back its taps.
    * - R11
      - With an equalizer latency of 3 to 7 cycles, a gap of about 16 symbols
        lets the same ONU be granted again before its write-back, and the
@@ -136,8 +137,9 @@ named as in the verification plan of the specification.
      - All stage counts are fixed in the package, and ``GAP_MIN`` = 36 is
        derived from them so that the write-back completes before the earliest
        next read. The preload then lands at edge 5.
-     - Back to back run at exactly ``GAP_MIN`` (planned). Preload assertion
-       in the context manager RTL.
+     - ``back_to_back`` run at exactly ``GAP_MIN``. Preload assertion in
+       the context manager RTL. Cycle-level model
+       ``formal/context_sequencer.m``.
    * - R12
      - 13,400 scan flip-flops alone take about 4,900 um2, more than the 6,500 um2
        planned for all cells. With upright 84 um macros the equalizer band was
@@ -146,10 +148,10 @@ named as in the verification plan of the specification.
      - Cells planned at about 8,000 um2 and a core of about 201 x 134 um at
        53%. Equalizer and LMS spread over about 140 um of the band and the
        channels, ingress and timing loop west, carrier east. No region planned
-       above 55%.
-     - First placement record in ``runs/`` with the density map,
-       legalization displacement and worst paths per region (planned).
-       ``scripts/check_floorplan.tcl`` (planned).
+       above 55%. The outline follows the synthesized area at 53%: 9,770 um2
+       of cells gave a core of 213.8 x 142.0 um.
+     - Run records in ``runs/``. ``scripts/check_floorplan.tcl`` in CI
+       (utilization 53.0% at the floorplan).
    * - R13
      - A hand-built trunk with one coarse gate per unit leaves gated registers
        about 80 ps after their free neighbours before any tree skew, which
@@ -158,8 +160,8 @@ named as in the verification plan of the specification.
      - The tree builder builds the whole core net with the gates inside and a
        skew bound. A hand trunk is tried only if insertion misses 350 ps, and
        then with the gates cloned at every tap.
-     - ``scripts/clock_report.tcl``, insertion and skew per clock at SS and
-       FF with macro clock pins and gated branches (planned)
+     - ``scripts/clock_report.tcl`` (``make clock-report``), insertion and
+       skew per clock at SS and FF with macro clock pins and gated branches
    * - R14
      - The limits had no insertion or skew goal, the cell limit was twice the
        estimate, and IR drop was judged at the typical corner although the
@@ -171,8 +173,8 @@ named as in the verification plan of the specification.
        clock instead and fails on a miss. Not adopted: a tighter cell limit, because
        synthesis settings alone move the count by half. The planned size is
        tracked through ``TAPS`` against 50,000.
-     - ``scripts/clock_report.tcl`` in ``make signoff`` (planned). Cell count
-       in ``runs/`` at each synthesis (planned).
+     - ``scripts/clock_report.tcl`` in ``make signoff``. Cell count in
+       ``runs/`` at each synthesis.
    * - S1
      - A grant that its ONU does not answer adapts on noise, and the
        write-back overwrites the good context of that ONU.
@@ -180,8 +182,8 @@ named as in the verification plan of the specification.
      - The four context words are written only if the burst converged (final
        error magnitude below the error limit register). The statistics words
        are still written, and the burst is counted and flagged.
-     - Review cases run, a noise-only burst with the stored context read back
-       (planned). Context unit bench (planned).
+     - ``review`` run, a noise-only burst with the stored context read
+       back. Context unit bench.
    * - S2
      - An asynchronous reset assertion reaches synchronous-reset registers part
        way through a cycle. A macro can then sample a mix of old and reset
@@ -190,8 +192,8 @@ named as in the verification plan of the specification.
      - Each reset synchronizer is followed by two plain flops, so that
        assertion lands on a clock edge as release does. No macro is written in
        the reset cycles.
-     - Core reset run, mid-write-back, with the words of the other ONUs read
-       back (planned). Reset crossing check of sign-off.
+     - ``core_reset`` run, whose synchronized reset meets a write-back, with
+       the ONU's old context read back. Reset crossing check of sign-off.
    * - S3
      - The final frequency offset was captured after its context word had
        already been written. The next burst then started from a stale
@@ -200,8 +202,8 @@ named as in the verification plan of the specification.
      - Each unit captures its state at its last symbol, and all six macros
        are written once, after the carrier capture. ``GAP_MIN`` is derived
        from that write.
-     - Back to back run (planned). Review cases run, frequency offset bursts
-       (planned).
+     - ``back_to_back`` run. ``review`` run, frequency offset bursts with
+       the written-back offset compared with the model.
    * - S4
      - The ingress latency can change by a word at each realignment, while
        the burst start is a fixed count from the grant. Bursts after a
@@ -210,15 +212,16 @@ named as in the verification plan of the specification.
      - The carrier searches the preamble over offsets -2 to +2 symbols,
        frames the burst from the best match and reports the offset in a
        register for the ranging of the MAC.
-     - Carrier unit bench over all five offsets (planned). Lane reset run with
-       re-ranging after realignment (planned).
+     - Carrier unit bench over all five offsets. ``lane_reset`` run, with the
+       latency estimate put off by -1 to +2 symbols and re-ranged after each
+       realignment.
    * - S5
      - After a core reset, bursts would run with the default lane skew,
        preamble and step sizes before software restores them.
      - serious
      - The CONTROL enable bit resets to 0. Grants are dropped and counted
        until software sets it after restoring the configuration.
-     - Core reset run and grant errors run, grants while disabled (planned)
+     - ``core_reset`` and ``grant_errors`` runs, grants while disabled
    * - S6
      - A core reset erases the record that a lane lost alignment, and bursts
        would then run on misaligned lanes.
@@ -226,5 +229,4 @@ named as in the verification plan of the specification.
      - Alignment resets to unaligned, and grants are dropped until all four
        lanes have been reset together. The integration notes state it for
        the ADC interface.
-     - Core reset run (planned). Ingress unit bench, core reset alone
-       (planned).
+     - ``core_reset`` run. Ingress unit bench, core reset alone.

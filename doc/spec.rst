@@ -774,9 +774,9 @@ Workload         Sustained bursts of several ONUs near ``GAP_MIN``,
                  soft bits exact, ``FIGURE symbols_per_cycle`` at
                  least 1.0, activity for power
 Drifting lanes   Four lane clocks at independent, drifting phases,      R1, R3
-                 idle gaps shorter than 16 words and of at least
-                 1 us. Zero slips, aligned lanes, constant ingress
-                 latency.
+                 idle gaps of 18 words (``GAP_MIN``, the shortest
+                 legal gap) and of at least 1 us. Zero slips,
+                 aligned lanes, constant ingress latency.
 Core reset       Core reset alone in mid-traffic with an access in      R2, R5, S2, S5,
                  the first cycle after it. Ingress unaligned until a    S6
                  joint lane reset, grants dropped until CONTROL
