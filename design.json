@@ -33,34 +33,115 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane0_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "lane1_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "lane2_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "lane3_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "lane0_rst_n", "active": "low", "sync": true},
-    {"port": "lane1_rst_n", "active": "low", "sync": true},
-    {"port": "lane2_rst_n", "active": "low", "sync": true},
-    {"port": "lane3_rst_n", "active": "low", "sync": true}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tb",
-    "files": ["tb/upt_tb_pkg.sv", "tb/upt_tb.sv", "tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x32.v", "tb/models/upt_kit_cells.v"],
+    "files": [
+      "tb/upt_tb_pkg.sv",
+      "tb/upt_tb.sv",
+      "tb/models/fakeram_256x128.v",
+      "tb/models/fakeram7_256x32.v",
+      "tb/models/upt_kit_cells.v"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=drift", "+test=core_reset", "+test=apb_reset", "+test=lane_reset", "+test=back_to_back", "+test=apb_collisions", "+test=grant_errors", "+test=review"]
+    "plusargs": [
+      "+test=workload",
+      "+test=drift",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=lane_reset",
+      "+test=back_to_back",
+      "+test=apb_collisions",
+      "+test=grant_errors",
+      "+test=review",
+      "+test=preamble"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/kilauea_model/top.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
