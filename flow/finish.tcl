@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+set ::clock_tree_built 1
 load_stage 5_route
 set_propagated_clock [all_clocks]
 

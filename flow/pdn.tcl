@@ -7,6 +7,9 @@ set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 as the cells need them, then a mesh on M7 to M9 that
 # spreads the current from the block pins on M9. M8 and M9 carry nothing else.
+# The mesh pitch of 10.8 um is set by the SRAMs, which draw four fifths of the current through the
+# M6 straps over them. With M7 at 21.6 um and M8 and M9 at 43.2 um, the M6 runs to the nearest M7
+# strap dropped the statistics macros' supply by 6%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The port budgets count from the built tree's mean arrival. Without this they count from an ideal
+# clock, and hold repair pads every port path by the tree's whole insertion delay.
+set ::clock_tree_built 1
 load_stage 4_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]

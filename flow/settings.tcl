@@ -71,11 +71,11 @@ set m5_pitch      5.4
 set m6_width      0.288
 set m6_pitch      5.4
 set m7_width      0.544
-set m7_pitch      21.6
+set m7_pitch      10.8
 set m8_width      1.6
-set m8_pitch      43.2
+set m8_pitch      10.8
 set m9_width      1.6
-set m9_pitch      43.2
+set m9_pitch      10.8
 set macro_m5_width 0.12
 set macro_m5_pitch 2.7
 set m6_m7_cut_pitch {0.078 0.078}
@@ -93,6 +93,10 @@ set place_density       0.58
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set max_fanout          24
+set port_register_ports {grant_* lane*_data* lane*_rst_n sb_*}
+set port_register_depth 1     ;# cells between a port and its register
+set port_register_inset 1.0
+set port_buffer         BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
 set cts_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -100,7 +104,7 @@ set cts_root_buffer  BUFx12_ASAP7_75t_L
 set cts_max_skew     60
 set cts_wire_layer   M5
 set setup_margin     0.0
-set hold_margin      8
+set hold_margin      14   ;# sign-off reads hold about 5 ps below the flow's extracted figure
 
 # ROUTING
 set route_density_adjustment {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
