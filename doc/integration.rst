@@ -89,13 +89,20 @@ the block, which is limited to 350 ps on the core clock and on each lane
 clock, with 80 ps skew within a domain. The as-built figures are taken from
 the clock report (``make clock-report``) on the routed block.
 
-==============================  ===========  ==============  ==============
-Clock                           Budget (ps)  As built, SS    As built, FF
-==============================  ===========  ==============  ==============
-``core_clk``                    350          not yet built   not yet built
-``lane0_clk`` to ``lane3_clk``  350          not yet built   not yet built
-``apb_clk``                     no limit     not yet built   not yet built
-==============================  ===========  ==============  ==============
+==============================  ===========  ======================  ======================
+Clock                           Budget (ps)  As built, SS (ps)       As built, FF (ps)
+==============================  ===========  ======================  ======================
+``core_clk``                    350          193 to 252, mean 233    110 to 144, mean 133
+``lane0_clk`` to ``lane3_clk``  350          88 to 115, means 105    49 to 66, means 59
+                                             to 114                  to 64
+``apb_clk``                     no limit     63 to 76, mean 75       36 to 44, mean 43
+==============================  ===========  ======================  ======================
+
+The figures are from run 003 (commit 7c20e4a), measured by the clock report
+(``make clock-report``) from the clock pin to every sink, the SRAM clock pins
+and the gated branches included. The report writes them per corner as
+``build/flow/clock_insertion_ss.tsv`` and ``clock_insertion_ff.tsv``, which
+are part of the hand-off.
 
 The SRAM macros have typical-corner views only. Any timing figure that rests
 on them, the views of the block included, is an estimate.
@@ -104,11 +111,11 @@ IR drop
 =======
 
 The static drop limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V).
-The block is flat and takes the whole 2% for itself, measured from its M9
-pins to its cells, with 5.0 mW for each 256x128 macro and 1.5 mW for each
-256x32 macro in the analysis. The drop in the chip grid up to those pins adds
-to it. That drop is the share of the top, which the top must set and meet in
-its own budget.
+Measured from the block's M9 pins to its cells, with 5.0 mW for each
+256x128 macro and 1.5 mW for each 256x32 macro, the block drops 0.65% on VDD
+and 0.64% on VSS (run 003). The drop of the chip grid up to those pins adds
+to it, so the top's share of the 2% is what the block leaves, 1.35% per
+rail.
 
 Programming after reset
 =======================

@@ -48,3 +48,13 @@ Area is the standard-cell area without macros.
      - 0
      - 70,694
      - 10,414
+   * - 003 port registers, port buffers, power mesh
+     - 7c20e4a
+     - GDS, sign-off FAIL (record only)
+     - +36.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 72,233
+     - 10,525
