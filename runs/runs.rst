@@ -58,3 +58,13 @@ Area is the standard-cell area without macros.
      - 0
      - 72,233
      - 10,525
+   * - 004 whole sign-off with the record
+     - 7c20e4a
+     - GDS, SIGNOFF PASS
+     - +36.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 72,233
+     - 10,525

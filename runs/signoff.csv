@@ -1,0 +1,17 @@
+name,figure,value
+kilauea_upt,bench_symbols_per_cycle,1
+kilauea_upt,bench_traffic_end_ns,18115.5
+kilauea_upt,bench_traffic_start_ns,14228.4
+kilauea_upt,cell_area_um2,10524.9
+kilauea_upt,core_area_um2,30262.2
+kilauea_upt,die_area_um2,31814.9
+kilauea_upt,excepted_endpoints,732
+kilauea_upt,exceptions,24
+kilauea_upt,hold_slack_ns,0.008472
+kilauea_upt,max_delays_ns,11.8
+kilauea_upt,period_ns,1
+kilauea_upt,power_mw,49.4909
+kilauea_upt,setup_slack_ns,0.036656
+kilauea_upt,synth_cells,62009
+kilauea_upt,timed_endpoints,45488
+kilauea_upt,wire_length_um,462693

@@ -11,58 +11,90 @@ ONU's state, kept in six SRAM macros. The block is a flat ASAP7 layout at a
 
 ![Layout of the routed block](doc/figures/layout.png)
 
-The routed block of run 002 (commit 6e5bdc5): the four context macros along the
-south edge as two facing pairs with their register channels, the statistics
-macros at the south-east, lanes entering on the west edge and soft bits
-leaving on the east edge.
+The routed block of run 003 (commit 7c20e4a): the four context macros along
+the south edge as two facing pairs with their register channels, the
+statistics macros at the south-east, lanes entering on the west edge and soft
+bits leaving on the east edge. The picture is made by `make picture` and
+reduced to 720 pixels.
 
-**Status: not signed off.** The last whole sign-off run gave SIGNOFF FAIL;
-the open items are listed below and in `signoff/pending`.
+**Status: signed off.** `signoff run signoff/kilauea_upt.toml` gave SIGNOFF
+PASS (28 checks passed) on the layout of commit 7c20e4a in run 004, and every
+own check of `make signoff` passed on the same layout (run 003).
 
 ## Targets and results
 
-Figures come from the sign-off run named in each row, on the layout built
-from the commit given there. SRAM figures rest on typical-only views and are
-estimates.
+Figures come from runs 003 and 004 (layout of commit 7c20e4a), from
+the sign-off report unless a row names one of the project's own scripts.
+Figures that touch the SRAMs rest on typical-only views and are estimates.
 
-| Target (the specification's) | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | -211 / -5 / +104 ps | 002, 6e5bdc5 |
-| Hold slack, func and shift, all corners | >= 0 | +4.6 ps | 002, 6e5bdc5 |
-| Throughput (`FIGURE symbols_per_cycle`) | 1.0 | 1.0 | 002, 6e5bdc5 |
-| Core clock insertion delay at SS (registers) | <= 350 ps | 241 ps | 002, 6e5bdc5 |
-| Clock skew within a domain at SS | <= 80 ps | 18 ps | 002, 6e5bdc5 |
-| Static IR drop per rail, SS | <= 2% | 6.2% | 002, 6e5bdc5 |
-| Placed cells (planned about 50,000) | ceiling 100,000 | 70,694 | 002, 6e5bdc5 |
-| Utilization at floorplan | 53% | 53.0% (55.5% routed) | 002, 6e5bdc5 |
-| Router and DRC violations | 0 | 0 | 002, 6e5bdc5 |
+| Target (the specification's) | Limit | Measured |
+|---|---|---|
+| Setup slack, func, SS / TT / FF | >= 0 | +36.7 / +282 / +315 ps |
+| Setup slack, shift, SS | >= 0 | +579 ps |
+| Hold slack, every mode and corner (worst: FF) | >= 0 | +8.5 ps |
+| Throughput (`FIGURE symbols_per_cycle`, workload run) | 1.0 | 1.0 |
+| Core clock insertion delay, SS, all sinks (clock report) | <= 350 ps | 193 to 252 ps |
+| Lane clock insertion delay, SS (clock report) | <= 350 ps | 88 to 115 ps |
+| Skew within a domain, SS, all sinks with SRAMs and gated branches (clock report) | <= 80 ps | 58.5 ps core, 21.7 ps lanes, 12.5 ps APB |
+| Gray pointer buses, worst delay and bit-to-bit spread, SS and FF (Gray-bus report) | <= 800 ps, <= 150 ps | 194.9 ps, 74.8 ps |
+| Tap update, equalizer output to taps (RTL assertion, every bench run in the simulator) | <= 8 cycles | 7 cycles |
+| Burst preload, grant strobe to loaded state (RTL assertion, every bench run in the simulator) | <= 6 cycles | loaded at edge 5 |
+| Static IR drop per rail, SS | <= 2% | 0.65% VDD, 0.64% VSS |
+| SLVT share of cells (Vt-mix script) | <= 28% | 2.0% |
+| Outline (floorplan check) | 1.5:1, long side east-west | 213.1 x 142.0 um core |
+| Utilization at floorplan (floorplan check) | 53% | 53.0% (56.1% routed) |
+| Routing layers | signals M1 to M7, power M8 and M9 | as required |
+| Router and DRC violations | 0 | 0 |
+| Placed cells (planned about 50,000) | ceiling 100,000 | 72,233 |
+| Coverage of lines and branches | >= 90% | 97.3%, 95.0% |
+| Mutants caught, all modules and control | >= 85%, >= 70% | 100%, 100% |
 
 ## What is closed and what is open
 
-Closed at run 002: bench (nine runs, bit for bit against the reference
-model), coverage, mutants, gate-level simulation, equivalence, routing, DRC,
-LVS, grid, clocks, constraints and exceptions.
+Closed: every sign-off check in both modes (func and shift) at SS, TT and
+FF, with extracted parasitics and 5% OCV, and every target in the table
+above. The review findings R1 to R14 and the second review's six cases are
+fixed, each with the run that covers it (`doc/design_review.rst`).
 
-Open:
+Open, and known weaknesses:
 
-- Port paths at the slow corner: the grant and soft-bit registers must stand
-  by their pins, and every port needs a buffer.
-- Static IR drop of 6.2% at the statistics macros against 2%.
-- The reset crossing, fixed in the RTL at 481d7e9 and not yet judged on a
-  layout.
+- The locked limits set `cells` to 100,000 as a ceiling, where the sign-off
+  reads `cells` as the planned size (about 50,000 placed cells in the
+  requirements). The synthesized 62,009 cells pass either reading; the row
+  stands in `signoff/pending` as a project item.
+- The planned unit sizes were low: at `TAPS` = 2, the nearest setting to
+  50,000, the block has 72,233 placed cells (`runs/001-synthesis-taps.rst`).
+- Equivalence runs in its settled mode, because synthesis prunes 103 register
+  bits that nothing reads (low bits of wider arithmetic).
+- The RTL assertions on the tap update and the preload are judged only after
+  a reset has acted.
+- DRC ran on 66 of the die's 330 windows, as the sign-off draws them, and the
+  SRAM figures rest on typical-only views.
+
+RTL freeze: the RTL is frozen at commit 481d7e9. Any later RTL change needs
+a reason from a report, a review or a failing test, named in its commit
+message. At freeze the synthesized netlist has 62,009 cells (11,018
+registers) and 8,788 um2 of cells plus 6,320 um2 of macros; 53% utilization
+and 1.5:1 give a core of 213.1 x 142.0 um and a die of 217.4 x 146.3 um,
+which the flow derives from the netlist.
 
 ## Using the repository
 
-The project needs the `signoff` command (the sign-off) and the four tools in
-`tools/README.rst`, with OpenROAD, Verilator, Yosys and KLayout. Tool
-versions and which tool runs each step are in `tools/README.rst`.
+The project needs the `signoff` command (the sign-off), the four tools listed
+in `tools/README.rst` (versions and which tool runs each step), OpenROAD,
+Verilator, Yosys and KLayout, and the ASAP7 kit and flow scripts at
+`/opt/orfs/flow`. Rumur (a Debian package) runs the context-store models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants, the flow through global placement, equivalence of the placed netlist, the early sign-off and the floorplan check |
+| `make ci` | The test command, run by `.ci/run`: lock, design, bench, coverage and mutants; the flow through global placement; equivalence of the placed netlist with the RTL; the early sign-off; the floorplan check; the scan shift simulation |
 | `make finish` | Synthesis to GDS in `build/flow` |
-| `make views` | Hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | Hand-off views in `build/flow/views`: LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make signoff` | Synthesis to GDS and views, then the sign-off and the project's own checks: scan shift, four-state reset, clock insertion and skew, Gray buses, Vt mix, floorplan |
 | `make model` | The two Murphi models of the context store (outside CI) |
+
+The block is flat, so the flat timing script that a hierarchy needs does not
+apply.
 
 ## Layout of the repository
 
@@ -75,6 +107,7 @@ versions and which tool runs each step are in `tools/README.rst`.
 | `formal/` | Murphi models of the context store |
 | `constraints/` | SDC by mode |
 | `flow/` | Floorplan, grid, scan, placement, clock tree, routing, ECO and views |
+| `scripts/` | The project's own checks and the trig table generator |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Runs table and run records |
