@@ -29,3 +29,12 @@ rules, no committed view is compared, no hardened level and no planted fault.
 The DRC deck ran on 66 of the die's 330 windows, which the sign-off draws,
 and LVS traced metal and vias to the cells' pins, since the kit has no LVS
 deck. The SRAM figures rest on typical-only views and are estimates.
+
+RTL freeze
+----------
+
+This layout is of the RTL frozen at commit 481d7e9. At freeze the
+synthesized netlist holds 62,009 cells, 11,018 of them registers, with
+8,788 um2 of cells and 6,320 um2 of macros. At 53% utilization and 1.5:1
+the flow derives a core of 213.1 x 142.0 um and a die of 217.4 x 146.3 um
+from that netlist, and uses that outline from then on.
