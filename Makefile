@@ -110,10 +110,10 @@ clock-report: $(R)/$(REPORT_STAGE).odb
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
-LAYOUT_DEF ?= $(lastword $(sort $(wildcard $(R)/[1-6]_*.def)))
+LAYOUT_DEF ?= $(R)/6_final.def
+LAYOUT_PNG ?= doc/figures/layout.png
 picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(basename $(LAYOUT_DEF)).png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/layout_picture.tcl
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) $(PYTHON_EXE) scripts/layout_picture.py
 
 clean-flow:
 	rm -rf $(R)
