@@ -30,4 +30,5 @@ for name in ("L", "SL", "R", "SRAM"):
 share = 100.0 * flavours["SL"] / total
 print(f"SLVT share {share:.1f}% of {total} cells, limit {SLVT_LIMIT_PCT:.0f}%")
 if share > SLVT_LIMIT_PCT:
+    print(f"FAIL: SLVT share {share:.1f}% is over the limit of {SLVT_LIMIT_PCT:.0f}%")
     sys.exit(1)

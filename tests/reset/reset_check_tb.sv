@@ -1,4 +1,4 @@
-// Four-state check that no control output of the block is unknown once its resets have acted.
+// Checks that no control output of the block is unknown once its resets have acted, and traces them.
 `timescale 1ns/1ps
 module reset_check_tb;
 
@@ -87,10 +87,25 @@ module reset_check_tb;
   int reported = 0;
   int stalled_reads = 0;
 
+  // With +trace=FILE every checked edge is written out, so that runs from different start
+  // states can be compared.
+  string trace_path;
+  int trace = 0;
+
+  initial begin
+    if ($value$plusargs("trace=%s", trace_path)) begin
+      trace = $fopen(trace_path, "w");
+    end
+  end
+
   always @(posedge core_clk) begin
     #0.1;
     if (checking) begin
       checked_cycles[phase]++;
+      if (trace != 0) begin
+        $fdisplay(trace, "%t (%s): valid %b first %b last %b abort %b pready %b pslverr %b",
+                  $time, phase_name[phase], sb_valid, sb_first, sb_last, sb_abort, apb_pready, apb_pslverr);
+      end
       if ($isunknown({sb_valid, sb_first, sb_last, sb_abort, apb_pready, apb_pslverr})) begin
         unknown_cycles[phase]++;
         if (reported < 5) begin
@@ -180,6 +195,9 @@ module reset_check_tb;
     checking = 1'b0;
 
     report();
+    if (trace != 0) begin
+      $fclose(trace);
+    end
     $finish;
   end
 

@@ -257,10 +257,13 @@ def check(arguments):
         failures.append("scan_in and scan_out ports missing or of unequal width")
     scan_out_nets = {netlist.find(f"scan_out[{index}]"): index for index in range(chains)}
 
+    # A missing record fails the check, because the chains could then be held to the flop count alone.
     record_path = pathlib.Path(arguments.record or pathlib.Path(arguments.netlist).with_name("scan_chains.txt"))
     record = read_record(record_path) if record_path.is_file() else None
     if record is None:
-        lines.append(f"no stitching record at {record_path}: lengths are checked against the flop count only")
+        lines.append(f"no stitching record at {record_path}")
+        failures.append(f"no stitching record at {record_path}, so the chains cannot be checked against "
+                        "the stitching (name one with --record, or SCAN_RECORD in make)")
     else:
         lines.append(f"stitching record {record_path}")
 
