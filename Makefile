@@ -16,7 +16,7 @@ export PLATFORM_DIR FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
 R := $(FLOW_RESULTS)
 COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan pdn place cts route finish views flow eco check-floorplan clock-report vt-mix picture clean-flow FORCE
+.PHONY: floorplan pdn place cts route finish views flow eco check-floorplan check-views clock-report vt-mix picture clean-flow FORCE
 
 flow: views
 floorplan: $(R)/1_floorplan.odb
@@ -25,7 +25,7 @@ place: $(R)/3_place.odb
 cts: $(R)/4_cts.odb
 route: $(R)/5_route.odb
 finish: $(R)/6_final.gds
-views: $(R)/views/kilauea_upt.lef
+views: $(R)/views/kilauea_upt.lef $(R)/views/kilauea_upt_func.sdc $(R)/views/kilauea_upt_shift.sdc
 eco: $(R)/7_eco.odb
 
 FORCE:
@@ -79,15 +79,35 @@ $(R)/6_final.odb: $(R)/6_final.inputs
 $(R)/6_final.gds: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/merge_gds.py $(R)/6_final.def $@
 
-# Each corner's timing view is written in a session of its own: with several corners loaded, the
-# fast view takes the slow corner's clock-to-output.
+# VIEWS
+# Each timing model is written in a session of its own: with several corners loaded, the fast
+# model takes the slow corner's clock-to-output. Older models are removed first, so that none
+# of another name is left for the sign-off to compare.
+VIEW_MODELS := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_FILES := kilauea_upt.lef $(foreach model,$(VIEW_MODELS),kilauea_upt_$(model).lib) \
+              kilauea_upt_func.sdc kilauea_upt_shift.sdc
+
 $(R)/views/kilauea_upt.lef: $(R)/views.inputs
 	@mkdir -p $(R)/views $(R)/logs
-	@for corner in tt ff ss; do \
-	  echo "views: $$corner"; \
-	  FLOW_CORNERS=$$corner $(PNR) -exit flow/views.tcl > $(R)/logs/views_$$corner.log 2>&1 \
-	    || { tail -25 $(R)/logs/views_$$corner.log; exit 1; }; \
+	@rm -f $(R)/views/*.lib
+	@for model in $(VIEW_MODELS); do \
+	  echo "views: $$model"; \
+	  VIEWS_MODE=$${model%_*} FLOW_CORNERS=$${model#*_} $(PNR) -exit flow/views.tcl > $(R)/logs/views_$$model.log 2>&1 \
+	    || { tail -25 $(R)/logs/views_$$model.log; exit 1; }; \
 	done
+
+# The interface constraints carry the mean insertion of each clock from the clock report.
+$(R)/views/kilauea_upt_%.sdc: scripts/interface_constraints.tcl $(wildcard constraints/*.sdc) \
+                              $(R)/views/clock_ss.rpt $(R)/views/clock_ff.rpt
+	tclsh scripts/interface_constraints.tcl $* $(R)/views/clock_insertion_ss.tsv $(R)/views/clock_insertion_ff.tsv > $@.new
+	mv $@.new $@
+
+# The views folder of the repository holds what the top needs of a release. Netlist, parasitics
+# and reports stay in the build.
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(R)/views/,$(VIEW_FILES)) views/
 
 # An ECO round repairs timing on the extracted final layout and writes 7_eco beside it.
 $(R)/7_eco.inputs: $(COMMON) flow/eco.tcl $(R)/6_final.odb
@@ -99,13 +119,34 @@ CHECK_STAGES ?= 1_floorplan 3_place
 check-floorplan: $(foreach stage,$(CHECK_STAGES),$(R)/$(stage).odb)
 	for stage in $(CHECK_STAGES); do CHECK_STAGE=$$stage $(PNR) -exit scripts/check_floorplan.tcl || exit 1; done
 
+# The clock report of the final layout goes with the views. A clock over its limits still gets its
+# report there, so that the views can be written, and fails clock-report instead.
+$(R)/views/clock_%.rpt: $(R)/6_final.odb scripts/clock_report.tcl
+	@mkdir -p $(@D) $(R)/logs
+	@rm -f $(R)/clock_$*.rpt
+	@FLOW_CORNERS=$* REPORT_STAGE=6_final $(PNR) -exit scripts/clock_report.tcl > $(R)/logs/clock_$*.log 2>&1 \
+	  || test -s $(R)/clock_$*.rpt || { tail -15 $(R)/logs/clock_$*.log; exit 1; }
+	cp $(R)/clock_$*.rpt $(R)/clock_insertion_$*.tsv $(@D)/
+
 REPORT_STAGE ?= 6_final
+ifeq ($(REPORT_STAGE),6_final)
+clock-report: $(R)/views/clock_ss.rpt $(R)/views/clock_ff.rpt
+	@cat $^
+	@! grep -q " over " $^
+else
 clock-report: $(R)/$(REPORT_STAGE).odb
 	for corner in ss ff; do \
 	  FLOW_CORNERS=$$corner REPORT_STAGE=$(REPORT_STAGE) $(PNR) -exit scripts/clock_report.tcl > $(R)/logs/clock_$$corner.log 2>&1 \
 	    || { tail -15 $(R)/logs/clock_$$corner.log; exit 1; }; \
 	  cat $(R)/clock_$$corner.rpt; \
 	done
+endif
+
+# Each timing model against the routed block: a few ports' arcs in the model and the same paths
+# timed on the block with its parasitics.
+check-views: views
+	@status=0; sta -no_init -exit -threads 2 scripts/check_views.tcl > $(R)/views/check_views.txt 2>&1 || status=1; \
+	  cat $(R)/views/check_views.txt; exit $$status
 
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def

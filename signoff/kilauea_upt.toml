@@ -81,3 +81,17 @@ reason = "the layout stitches the chains after placement, and the RTL ties the s
 
 [power]
 workload = "test=workload"
+
+# VIEWS
+# The release's abstract, timing models and interface constraints, copied by make views-commit.
+[[rebuilt]]
+committed = "views/kilauea_upt.lef"
+built = "build/flow/views/kilauea_upt.lef"
+
+[[rebuilt]]
+committed = "views/kilauea_upt_*.lib"
+built = "build/flow/views/kilauea_upt_*.lib"
+
+[[rebuilt]]
+committed = "views/kilauea_upt_*.sdc"
+built = "build/flow/views/kilauea_upt_*.sdc"

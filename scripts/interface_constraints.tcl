@@ -1,0 +1,226 @@
+lassign $argv mode insertion_ss insertion_ff
+set mode_sdc constraints/$mode.sdc
+
+# SDC STAND-INS
+# The mode's SDC is sourced with its commands recorded instead of applied. Queries return handles
+# that name what they were asked for, and every launching register matches its clock, so that
+# the crossings read as written.
+namespace eval sdc {
+  variable recorded {}
+  variable handles
+  variable periods
+  variable count 0
+}
+
+proc sdc::handle {text} {
+  variable handles
+  variable count
+  set name @[incr count]
+  set handles($name) $text
+  return $name
+}
+
+proc sdc::record {command arguments frame} {
+  variable recorded
+  variable periods
+  if {$command eq "create_clock"} {
+    set name [lindex $arguments [lsearch -exact $arguments -name]+1]
+    set periods($name) [lindex $arguments [lsearch -exact $arguments -period]+1]
+  }
+  lappend recorded [list $command $arguments [dict get $frame file] [dict get $frame line]]
+}
+
+foreach command {create_clock set_clock_uncertainty set_timing_derate set_case_analysis set_driving_cell
+                 set_load set_input_delay set_output_delay set_max_delay set_false_path} {
+  proc sdc::$command {args} "record $command \$args \[info frame -1\]"
+}
+
+proc sdc::get_ports {patterns} { handle "get_ports {$patterns}" }
+proc sdc::get_clocks {names} { handle "get_clocks $names" }
+proc sdc::get_lib_cells {pattern} { handle "get_lib_cells $pattern" }
+proc sdc::all_inputs {} { handle all_inputs }
+proc sdc::all_outputs {} { handle all_outputs }
+proc sdc::get_cells {option pattern} { return $pattern }
+proc sdc::get_pins {option cells args} { list [handle "registers $cells"] }
+proc sdc::get_name {object} { return $object }
+proc sdc::at_mean_arrival {clock} { list -clock $clock }
+
+proc sdc::get_property {object property} {
+  variable handles
+  variable periods
+  switch $property {
+    period { return $periods([lindex $handles($object) 1]) }
+    clocks { return [array names periods] }
+  }
+  error "no stand-in for property $property"
+}
+
+# As in the timer, a bracketed number in a name is a bus index, not a command.
+proc sdc::bus_index {args} {
+  if {[llength $args] == 1 && [regexp {^(\d+|\*)$} [lindex $args 0]]} {
+    return "\[[lindex $args 0]\]"
+  }
+  error "invalid command name \"[lindex $args 0]\""
+}
+namespace eval sdc {namespace unknown ::sdc::bus_index}
+
+# The budget helper of the sign-off measures the layout, which is not loaded here.
+proc sdc::source {file} {
+  if {[string match /opt/signoff/* $file]} {
+    return
+  }
+  uplevel 1 [list ::source $file]
+}
+
+namespace eval sdc [list source $mode_sdc]
+
+# SOURCE COMMENTS
+# A command takes the nearest comment block above it within its section, and the section's label
+# in capitals.
+proc source_lines {file} {
+  if {![info exists ::lines($file)]} {
+    set channel [open $file]
+    set ::lines($file) [split [read $channel] \n]
+    close $channel
+  }
+  return $::lines($file)
+}
+
+proc is_label {line} {
+  regexp {^\s*# [A-Z0-9 ,/-]+$} $line
+}
+
+proc context {file line} {
+  set lines [source_lines $file]
+  set index [expr {$line - 2}]
+  while {$index >= 0 && ![string match #* [string trim [lindex $lines $index]]]} {
+    incr index -1
+  }
+  set comment {}
+  while {$index >= 0 && [string match #* [string trim [lindex $lines $index]]]} {
+    set text [string trim [lindex $lines $index]]
+    if {[is_label $text]} break
+    set comment [linsert $comment 0 $text]
+    incr index -1
+  }
+  set label ""
+  for {set index [expr {$line - 2}]} {$index >= 0} {incr index -1} {
+    if {[is_label [lindex $lines $index]]} {
+      set label [string trim [lindex $lines $index]]
+      break
+    }
+  }
+  return [list $label [join $comment \n]]
+}
+
+# WRITING
+proc number {value} {
+  if {[string is double -strict $value] && $value == round($value)} {
+    return [expr {round($value)}]
+  }
+  return $value
+}
+
+proc command_text {command arguments} {
+  set words [list $command]
+  foreach argument $arguments {
+    if {[info exists ::sdc::handles($argument)]} {
+      lappend words "\[$::sdc::handles($argument)\]"
+    } else {
+      lappend words [number $argument]
+    }
+  }
+  return [join $words]
+}
+
+proc from_ports {arguments} {
+  set from [lsearch -exact $arguments -from]
+  if {$from < 0} {
+    return 0
+  }
+  string match "get_ports *" $::sdc::handles([lindex $arguments $from+1 0])
+}
+
+proc comment_lines {text} {
+  set lines {}
+  set line "#"
+  foreach word [split $text " "] {
+    if {$word eq ""} continue
+    if {[string length "$line $word"] > 100} {
+      lappend lines $line
+      set line "#"
+    }
+    append line " $word"
+  }
+  lappend lines $line
+  join $lines \n
+}
+
+proc read_insertion {file} {
+  set channel [open $file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] clock corner minimum maximum mean
+    set ::insertion($clock,$corner) [list $minimum $mean $maximum]
+  }
+  close $channel
+}
+read_insertion $insertion_ss
+read_insertion $insertion_ff
+
+puts "# Generated by scripts/interface_constraints.tcl from $mode_sdc and the clock report of the routed block. Do not edit."
+puts ""
+puts "# INSERTION AS BUILT"
+puts "# Every budget below counts from the mean arrival of its clock at the block's registers. The top"
+puts "# balances the trees that launch into the block or capture from it to these means. They are"
+puts "# measured on the routed block from the clock pin to every sink, SRAM clock pins and gated"
+puts "# branches included, in ps. With ideal clocks, the clock tree arcs of the timing models place the"
+puts "# block's registers at the clock's ideal latency, so the budgets apply as written. The clocks are"
+puts "# asynchronous to each other."
+puts "#"
+puts [format "# %-10s %8s %8s %8s %8s %8s %8s" clock "SS min" "SS mean" "SS max" "FF min" "FF mean" "FF max"]
+foreach clock [lsort [array names sdc::periods]] {
+  puts [format "# %-10s %8s %8s %8s %8s %8s %8s" $clock {*}$insertion($clock,ss) {*}$insertion($clock,ff)]
+}
+
+set section ""
+set crossings {}
+foreach entry $sdc::recorded {
+  lassign $entry command arguments file line
+  lassign [context $file $line] label comment
+
+  # The block's own derates and its inner crossings are no constraints of the top. The crossings
+  # are listed as a note at the end.
+  if {$command eq "set_timing_derate"} continue
+  if {$command in {set_max_delay set_false_path} && ![from_ports $arguments]} {
+    if {$command eq "set_max_delay"} {
+      set note [list $label [number [lindex $arguments 0]] $comment]
+      if {$note ni $crossings} {
+        lappend crossings $note
+      }
+    }
+    continue
+  }
+
+  if {$label ne $section} {
+    puts ""
+    puts $label
+    set section $label
+    set printed {}
+  }
+  if {$comment ne "" && $comment ni $printed} {
+    puts $comment
+    lappend printed $comment
+  }
+  puts [command_text $command $arguments]
+}
+
+puts ""
+puts "# CROSSINGS INSIDE"
+puts [comment_lines "Inside the block every crossing between clocks is bounded by set_max_delay\
+  -ignore_clock_latency with hold not checked, and none needs a constraint of the top."]
+foreach note $crossings {
+  lassign $note label bound comment
+  puts "#"
+  puts [comment_lines "[string range $label 2 end], $bound ps. [string map {"# " ""} [join [split $comment \n] " "]]"]
+}
