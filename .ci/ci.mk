@@ -4,7 +4,7 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_STEPS := ci-function ci-reset ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
 # The layout runs in a folder of its own, so that CI leaves the working flow alone.
@@ -23,6 +23,9 @@ ci:
 
 ci-function:
 	signoff run signoff/kilauea_upt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
+
+ci-reset:
+	$(CI_MAKE) reset-check-rtl
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)
