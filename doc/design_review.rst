@@ -148,8 +148,9 @@ units.
      - Cells planned at about 8,000 um2 and a core of about 201 x 134 um at
        53%. Equalizer and LMS spread over about 140 um of the band and the
        channels, ingress and timing loop west, carrier east. No region planned
-       above 55%. The outline follows the synthesized area at 53%: 9,770 um2
-       of cells gave a core of 213.8 x 142.0 um.
+       above 55%. The outline follows the synthesized area at 53%: the
+       frozen netlist's 9,719 um2 of cells, flip-flops counted at the size
+       of their scan twins, gives a core of 213.1 x 142.0 um (run 005).
      - Run records in ``runs/``. ``scripts/check_floorplan.tcl`` in CI
        (utilization 53.0% at the floorplan).
    * - R13

@@ -3,13 +3,39 @@ Integration notes
 =================
 
 Kilauea-UPT is delivered as one flat hard block, ``kilauea_upt``, with six
-SRAM macros inside. The core is about 201 x 134 um (aspect 1.5:1, long side
-east-west). The exact outline is fixed at RTL freeze from the synthesized
-area. Signals and clocks use M1 to M7, and the supply pins are on M9. The
-lane buses and clocks are on the west edge, the core clock, grant and APB
-pins on the north edge, the soft-bit bus on the east edge and the scan pins
-on the south edge. Port widths, budgets and the register map are in the
-interface specification.
+SRAM macros inside. The die is 217.4 x 146.3 um (31,815 um2) with the core
+2.16 um inside it, 213.1 x 142.0 um, long side east-west. The flow derives
+this outline from the netlist frozen at RTL freeze, at 53% utilization and
+1.5:1. Signals and clocks use M1 to M7, and the supply pins are on M9. Port
+widths, budgets and the register map are in the interface specification.
+Every figure in these notes is from run 005 (the clean checkout of commit
+0db27c4) unless another run is named.
+
+Outline and pins
+================
+
+The pins on the west and east edges are on M4, those on the north and south
+edges on M5. The spans below are measured on the routed layout from the
+lower left corner of the die.
+
+=======  ===================================  ======  ====================
+Edge     Group                                Pins    Span (um)
+=======  ===================================  ======  ====================
+West     ``lane0_*`` (clock, reset, data)     26      y = 131.1 to 133.5
+West     ``lane1_*``                          26      y = 105.3 to 107.7
+West     ``lane2_*``                          26      y = 68.7 to 71.1
+West     ``lane3_*``                          26      y = 32.2 to 34.6
+North    ``grant_*``                          25      x = 77.6 to 105.4
+North    ``core_clk``, ``core_rst_n``         2       x = 107.7 to 107.8
+North    ``apb_*``                            83      x = 110.8 to 118.7
+East     ``sb_*``                             24      y = 80.9 to 83.1
+South    ``scan_en``, ``test_mode``,          28      x = 4.2 to 47.0
+         ``scan_in``, ``scan_out``
+=======  ===================================  ======  ====================
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the power mesh,
+1.6 um wide with one pair every 10.8 um, which gives 60 pin shapes for each
+net.
 
 ADC interface
 =============
@@ -98,11 +124,12 @@ Clock                           Budget (ps)  As built, SS (ps)       As built, F
 ``apb_clk``                     no limit     63 to 76, mean 75       36 to 44, mean 43
 ==============================  ===========  ======================  ======================
 
-The figures are from run 003 (commit 7c20e4a), measured by the clock report
-(``make clock-report``) from the clock pin to every sink, the SRAM clock pins
-and the gated branches included. The report writes them per corner as
-``build/flow/clock_insertion_ss.tsv`` and ``clock_insertion_ff.tsv``, which
-are part of the hand-off.
+The figures are from run 005, measured by the clock report from the clock
+pin to every sink, the SRAM clock pins (212 to 252 ps at SS) and the 7,095
+gated sinks of the core clock included. ``make views`` writes them per corner
+into the views folder, and the interface constraints carry the means. The
+sign-off reads the core clock's latency as 218 ps at SS from the register
+nearest the midpoint of its early and late arrivals, without the SRAMs.
 
 The SRAM macros have typical-corner views only. Any timing figure that rests
 on them, the views of the block included, is an estimate.
@@ -113,9 +140,19 @@ IR drop
 The static drop limit is 2% of the supply per rail, 12.6 mV at SS (0.63 V).
 Measured from the block's M9 pins to its cells, with 5.0 mW for each
 256x128 macro and 1.5 mW for each 256x32 macro, the block drops 0.65% on VDD
-and 0.64% on VSS (run 003). The drop of the chip grid up to those pins adds
+(4.12 mV) and 0.64% on VSS (4.04 mV), both worst at ``u_slip`` (run 005). The drop of the chip grid up to those pins adds
 to it, so the top's share of the 2% is what the block leaves, 1.35% per
 rail.
+
+Power
+=====
+
+On the workload run of the testbench (sustained bursts near the shortest
+gap) the block takes 49.5 mW at SS: 39.9 mW in the macros, 2.1 mW in the
+clock tree, 5.1 mW in the other sequential cells and 2.5 mW in
+combinational logic (run 005). Leakage is 1.7 mW of the total. The macro figure
+rests on the typical-only SRAM views and is an estimate, and the activity
+comes from a zero-delay run, so glitch power is left out.
 
 Programming after reset
 =======================
@@ -151,19 +188,49 @@ during shift, so the resets need no path around their synchronizers.
 Hand-off views
 ==============
 
-The views are built by ``make`` from a clean checkout into ``build/flow``.
-Nothing built is committed. The finish and views stages of the flow are
-planned and have not been run yet.
+``make views`` writes every view into ``build/flow/views`` from the final
+layout, and ``make views-commit`` copies the abstract, the timing models and
+the interface constraints of a release into ``views/``. The sign-off compares
+those committed files with the ones just built, so the committed hand-off is
+shown to equal the layout on every sign-off run. Netlist, parasitics and GDS
+are rebuilt from a checkout and never committed.
 
-=======================  ============  ========================  ======================================
-View                     Corners       Target                    Location
-=======================  ============  ========================  ======================================
-GDS                                    ``make finish``           ``build/flow/6_final.gds``
-LEF abstract                           ``make views``            ``build/flow/views/kilauea_upt.lef``
-Liberty timing model     SS, FF        ``make views``            ``build/flow/views``
-Netlist                                ``make views``            ``build/flow/views``
-SPEF                     SS, FF        ``make views``            ``build/flow/views``
-SDC                      func, shift   source                    ``constraints``
-Insertion per clock      SS, FF        ``make clock-report``     ``build/flow``
-Gray-bus report          SS, FF        ``gray_bus_report.tcl``   file named by ``GRAY_REPORT``
-=======================  ============  ========================  ======================================
+==========================  ===================  ==========================  ===================================
+View                        Modes and corners    Target                      File
+==========================  ===================  ==========================  ===================================
+GDS                                              ``make finish``             ``build/flow/6_final.gds``
+LEF abstract                                     ``make views``              ``views/kilauea_upt.lef``
+Liberty timing model        func at SS, TT, FF;  ``make views``              ``views/kilauea_upt_MODE_CORNER.lib``
+                            shift at SS, FF
+Interface constraints       func, shift          ``make views``              ``views/kilauea_upt_MODE.sdc``
+Netlist                                          ``make views``              ``build/flow/views/kilauea_upt.v``
+SPEF                        SS, FF               ``make views``              ``build/flow/views/kilauea_upt_CORNER.spef``
+Insertion per clock         SS, FF               ``make views``              ``build/flow/views/clock_CORNER.rpt``
+Gray-bus report             SS, FF               ``make gray-report``        ``build/flow/views/gray_bus_report.txt``
+Model against the block     every model          ``make check-views``        ``build/flow/views/check_views.txt``
+==========================  ===================  ==========================  ===================================
+
+Each timing model is written in a session with one corner loaded, from the
+mode's own constraints with their case analysis and without the port
+drivers, so that the top does not count a driver twice. The models carry
+the 5% OCV derate in their setup and hold arcs but not in their delay arcs:
+the top must derate the models' delays as it derates its own cells. The func
+and shift models differ only in their names and in the last digit of a few
+figures, because the scan flip-flops of the kit do not tie their scan-input
+checks to the scan enable, so case analysis removes no scan arc. Neither
+model has an arc on ``scan_en`` or ``test_mode``, which are constants in
+each mode.
+
+``make check-views`` times a lane input, a grant input, an ``sb_`` output,
+an APB output and two scan ports in each model and on the routed block with
+its parasitics, same mode and corner, and fails on a difference above 2 ps
+or 2%. In run 005 the largest difference was 0.25 ps over 60 rows.
+
+The interface constraints are generated by
+``scripts/interface_constraints.tcl`` from the mode's constraints and the
+clock report of the routed block. They hold every clock with its period and
+uncertainties, the case analysis, the drivers and loads assumed, every
+port's budget against its clock, the treatment of the asynchronous inputs
+inside the block, the scan chains and the test controls, and the as-built
+insertion of each clock at SS and FF. Every budget counts from the mean
+arrival of its clock at the block's registers.

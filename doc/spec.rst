@@ -534,6 +534,11 @@ The cells need about 8,000 um2.
 The macros take 6,320 um2, of which the context macros take
 4 x 16.72 x 84 = 5,618 um2 and the statistics macros 2 x 8.36 x 42 = 702 um2.
 
+As built, the synthesized netlist has 62,009 cells with 8,788 um2 of cells,
+and the routed block has 72,233 placed cells with 10,525 um2 (run 005). The
+scan flip-flops, the clock tree and the repair buffers make up the
+difference.
+
 Outline
 -------
 
@@ -543,7 +548,10 @@ for 53% utilization of cells and macros over the core.
 * Core area (8,000 + 6,320) / 0.53 = 27,020 um2.
 * Width sqrt(1.5 x 27,020) = 201 um, height 201 / 1.5 = 134 um.
 
-The exact outline is fixed at RTL freeze from the synthesized area.
+The exact outline is fixed at RTL freeze from the synthesized area. From the
+frozen netlist (8,788 um2 of cells, or 9,719 um2 with the flip-flops counted
+at the size of their scan twins) the flow derives a core of 213.1 x 142.0 um and a die of
+217.4 x 146.3 um (31,815 um2), with a core margin of 2.16 um (run 005).
 
 Port budgets
 ------------
@@ -610,7 +618,9 @@ hand-built trunk is tried only if the first tree misses 350 ps, and then with
 each unit's gate cloned at every tap. The tree builder must bound skew,
 because a coarse gate on a hand trunk leaves gated registers about 80 ps
 after their free neighbours. The as-built figures come from the clock report
-and are given in the integration notes.
+and are given in the integration notes. The core tree as built spans 193 to
+252 ps at SS with 58.5 ps of skew, the SRAM clock pins and 7,095 gated sinks
+included (run 005), so no hand-built trunk was needed.
 
 IR drop
 -------
@@ -622,6 +632,10 @@ The static drop is limited to 2% of 0.63 V, 12.6 mV, on each rail at SS.
   activity of 0.2, until the workload run gives the activity.
 * Total about 43 mW, or 68 mA per rail at 0.63 V. The grid from the block
   pins to the furthest cell must then stay below about 0.19 ohm effective.
+
+As built, the workload run gives 49.5 mW at SS, of which the macros take
+39.9 mW by their typical-only views, and the drop is 0.65% on VDD (4.1 mV) and
+0.64% on VSS (run 005).
 
 In a hierarchy the limit would be shared out between the levels, because
 their drops add. This block is flat and takes the whole 2% from its M9 pins
@@ -832,24 +846,29 @@ Project scripts
 ---------------
 
 The sign-off command checks function, timing, layout and power. Short scripts
-of ours cover the targets that it does not measure. Each must fail once on a
-bad input before it is trusted.
+of ours cover the targets that it does not measure. Each has been seen to fail
+on a bad input (run 005), and ``make signoff`` runs all of them on the final
+layout.
 
-=================================  ==============================================  =======
-Script                             Check                                           Status
-=================================  ==============================================  =======
-Scan shift simulation              A pattern shifted through each chain            planned
-``tests/reset/reset_check_tb.sv``  No control output unknown after reset, in a     in place
-                                   short four-state simulation
-``scripts/gray_bus_report.tcl``    Spread (150 ps) and delay (800 ps) of each      in place
+=================================  ==============================================  ====================
+Script                             Check                                           Target
+=================================  ==============================================  ====================
+``tests/scan/``                    Each chain traced against the stitching         ``scan-check``
+                                   record, and a pattern shifted through each
+                                   chain of the netlist
+``tests/reset/``                   No control output unknown after reset, in a     ``reset-check``
+                                   four-state run of the RTL and of the netlist,
+                                   and the same control outputs from three
+                                   two-state start states of the RTL
+``scripts/gray_bus_report.tcl``    Spread (150 ps) and delay (800 ps) of each      ``gray-report``
                                    Gray bus at SS and FF
-``scripts/clock_report.tcl``       Insertion (350 ps) and skew (80 ps) per clock   planned
+``scripts/clock_report.tcl``       Insertion (350 ps) and skew (80 ps) per clock   ``clock-report``
                                    at SS and FF, macro clock pins and gated
                                    branches included
-``scripts/check_floorplan.tcl``    Utilization, outline, halos, pin sides, macro   planned
+``scripts/check_floorplan.tcl``    Utilization, outline, halos, pin sides, macro   ``check-floorplan``
                                    orientation, scan chains, routing layers
-``scripts/vt_mix.py``              SLVT share of cells (28%)                       planned
-=================================  ==============================================  =======
+``scripts/vt_mix.py``              SLVT share of cells (28%)                       ``vt-mix``
+=================================  ==============================================  ====================
 
 The block is flat, and a flat-timing check across a hierarchy does not
 apply.
