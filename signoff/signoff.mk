@@ -18,8 +18,11 @@ signoff: finish views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# A release is signed off with SIGNOFF_FLAGS=--release, which applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/kilauea_upt.toml -j 8
+	signoff run signoff/kilauea_upt.toml $(SIGNOFF_FLAGS) -j 8
 
 # The Gray-bus report reads the parasitics that the flow extracted from the final layout, at both
 # corners, so that it never falls back to the placement's wire estimate. It goes with the views.
