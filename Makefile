@@ -16,7 +16,7 @@ export PLATFORM_DIR FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_THREADS
 R := $(FLOW_RESULTS)
 COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
-.PHONY: floorplan pdn place cts route finish views flow eco check-floorplan check-views clock-report vt-mix picture clean-flow FORCE
+.PHONY: floorplan pdn place cts route finish views flow eco check-floorplan check-views path-report clock-report vt-mix picture clean-flow FORCE
 
 flow: views
 floorplan: $(R)/1_floorplan.odb
@@ -43,7 +43,7 @@ $(R)/2_pdn.inputs: $(COMMON) flow/pdn.tcl $(R)/1_floorplan.odb
 $(R)/3_place.inputs: $(COMMON) flow/place.tcl flow/scan.tcl $(R)/2_pdn.odb
 $(R)/4_cts.inputs: $(COMMON) flow/cts.tcl $(R)/3_place.odb
 $(R)/5_route.inputs: $(COMMON) flow/route.tcl $(R)/4_cts.odb
-$(R)/6_final.inputs: $(COMMON) flow/finish.tcl scripts/merge_gds.py $(R)/5_route.odb
+$(R)/6_final.inputs: $(COMMON) flow/finish.tcl flow/extract.tcl flow/report.tcl scripts/merge_gds.py $(R)/5_route.odb
 $(R)/views.inputs: $(COMMON) flow/views.tcl $(R)/6_final.odb
 
 # STAGES
@@ -73,8 +73,22 @@ $(R)/4_cts.odb: $(R)/4_cts.inputs
 $(R)/5_route.odb: $(R)/5_route.inputs
 	$(call stage,route,5_route)
 
+# PARASITICS
+# The router's own extraction reads about 10% more wire capacitance than OpenROAD's from the same
+# rules, which is what sign-off runs. Each finished stage is therefore extracted by OpenROAD from
+# its DEF and then timed by the router on those parasitics.
+define extraction
+	@echo "$(1) extraction: started $$(date +%T)"
+	@EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(R)/logs/$(1)_extract.log 2>&1 \
+	  || { tail -25 $(R)/logs/$(1)_extract.log; echo "$(1) extraction: failed, see $(R)/logs/$(1)_extract.log"; exit 1; }
+	@EXTRACT_STAGE=$(1) $(PNR) -exit flow/report.tcl > $(R)/logs/$(1)_report.log 2>&1 \
+	  || { tail -25 $(R)/logs/$(1)_report.log; echo "$(1) report: failed, see $(R)/logs/$(1)_report.log"; exit 1; }
+	@grep -E "^(worst slack|tns)" $(R)/logs/$(1)_report.log
+endef
+
 $(R)/6_final.odb: $(R)/6_final.inputs
 	$(call stage,finish,6_final)
+	$(call extraction,6_final)
 
 $(R)/6_final.gds: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/merge_gds.py $(R)/6_final.def $@
@@ -110,9 +124,10 @@ views-commit: views
 	cp $(addprefix $(R)/views/,$(VIEW_FILES)) views/
 
 # An ECO round repairs timing on the extracted final layout and writes 7_eco beside it.
-$(R)/7_eco.inputs: $(COMMON) flow/eco.tcl $(R)/6_final.odb
+$(R)/7_eco.inputs: $(COMMON) flow/eco.tcl flow/extract.tcl flow/report.tcl $(R)/6_final.odb
 $(R)/7_eco.odb: $(R)/7_eco.inputs
 	$(call stage,eco,7_eco)
+	$(call extraction,7_eco)
 
 # CHECKS AND PICTURES
 CHECK_STAGES ?= 1_floorplan 3_place
@@ -147,6 +162,19 @@ endif
 check-views: views
 	@status=0; sta -no_init -exit -threads 2 scripts/check_views.tcl > $(R)/views/check_views.txt 2>&1 || status=1; \
 	  cat $(R)/views/check_views.txt; exit $$status
+
+# WORST PATHS
+# One session for each mode and corner: setup at SS, hold at FF.
+PATH_SESSIONS := func:ss func:ff shift:ss shift:ff
+
+path-report: $(R)/6_final.odb
+	@mkdir -p $(R)/logs
+	@for session in $(PATH_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  PATH_MODE=$$mode FLOW_CORNERS=$$corner $(PNR) -exit scripts/path_report.tcl > $(R)/logs/paths_$${mode}_$$corner.log 2>&1 \
+	    || { tail -15 $(R)/logs/paths_$${mode}_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach session,$(PATH_SESSIONS),$(R)/path_report_$(subst :,_,$(session)).txt) > $(R)/path_report.txt
 
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def

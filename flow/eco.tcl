@@ -26,17 +26,3 @@ check_supplies
 
 save_stage 7_eco
 write_verilog $results_dir/7_eco.v
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {ss ff tt} {
-  write_spef $results_dir/7_eco.$corner.spef
-}
-foreach corner $flow_corners {
-  read_spef -corner $corner $results_dir/7_eco.$corner.spef
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1

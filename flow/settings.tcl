@@ -104,7 +104,7 @@ set cts_root_buffer  BUFx12_ASAP7_75t_L
 set cts_max_skew     60
 set cts_wire_layer   M5
 set setup_margin     0.0
-set hold_margin      14   ;# sign-off reads hold about 5 ps below the flow's extracted figure
+set hold_margin      14   ;# repair runs on the global-route estimate, which can read hold above extraction
 
 # ROUTING
 set route_density_adjustment {M2 0.45 M3 0.35 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
