@@ -9,12 +9,12 @@
 # asynchronous to each other.
 #
 # clock        SS min  SS mean   SS max   FF min  FF mean   FF max
-# apb_clk        63.0     74.7     75.5     36.3     43.0     43.9
-# core_clk      193.4    232.7    251.9    110.3    133.2    143.5
-# lane0_clk      92.3    112.6    114.0     52.4     64.0     65.9
-# lane1_clk      94.3    113.5    114.7     53.1     63.9     65.3
-# lane2_clk      89.2    107.2    109.0     49.8     60.6     62.8
-# lane3_clk      87.8    104.6    105.7     48.9     58.6     60.3
+# apb_clk        62.4     74.0     74.9     36.1     42.7     43.6
+# core_clk      194.4    233.9    254.2    111.1    134.1    145.8
+# lane0_clk      93.3    113.1    114.3     53.1     64.4     66.3
+# lane1_clk      95.1    113.1    114.3     53.1     63.9     65.3
+# lane2_clk      88.8    106.9    108.9     49.7     60.6     62.9
+# lane3_clk      87.1    104.0    105.3     48.6     58.3     60.2
 
 # CORE CLOCK
 create_clock -name core_clk -period 10000 [get_ports {core_clk}]
