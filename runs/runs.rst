@@ -68,3 +68,13 @@ Area is the standard-cell area without macros.
      - 0
      - 72,233
      - 10,525
+   * - 005 clean checkout, whole sign-off and the release bars
+     - 0db27c4
+     - GDS, SIGNOFF PASS (both runs)
+     - +36.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 72,233
+     - 10,525
