@@ -535,7 +535,7 @@ The macros take 6,320 um2, of which the context macros take
 4 x 16.72 x 84 = 5,618 um2 and the statistics macros 2 x 8.36 x 42 = 702 um2.
 
 As built, the synthesized netlist has 62,009 cells with 8,788 um2 of cells,
-and the routed block has 72,233 placed cells with 10,525 um2 (run 005). The
+and the routed block has 72,233 placed cells with 10,525 um2 (run 006). The
 scan flip-flops, the clock tree and the repair buffers make up the
 difference.
 
@@ -551,7 +551,7 @@ for 53% utilization of cells and macros over the core.
 The exact outline is fixed at RTL freeze from the synthesized area. From the
 frozen netlist (8,788 um2 of cells, or 9,719 um2 with the flip-flops counted
 at the size of their scan twins) the flow derives a core of 213.1 x 142.0 um and a die of
-217.4 x 146.3 um (31,815 um2), with a core margin of 2.16 um (run 005).
+217.4 x 146.3 um (31,815 um2), with a core margin of 2.16 um (run 006).
 
 Port budgets
 ------------
@@ -618,9 +618,9 @@ hand-built trunk is tried only if the first tree misses 350 ps, and then with
 each unit's gate cloned at every tap. The tree builder must bound skew,
 because a coarse gate on a hand trunk leaves gated registers about 80 ps
 after their free neighbours. The as-built figures come from the clock report
-and are given in the integration notes. The core tree as built spans 193 to
-252 ps at SS with 58.5 ps of skew, the SRAM clock pins and 7,095 gated sinks
-included (run 005), so no hand-built trunk was needed.
+and are given in the integration notes. The core tree as built spans 194 to
+254 ps at SS with 59.8 ps of skew, the SRAM clock pins and 7,095 gated sinks
+included (run 006), so no hand-built trunk was needed.
 
 IR drop
 -------
@@ -635,7 +635,7 @@ The static drop is limited to 2% of 0.63 V, 12.6 mV, on each rail at SS.
 
 As built, the workload run gives 49.5 mW at SS, of which the macros take
 39.9 mW by their typical-only views, and the drop is 0.65% on VDD (4.1 mV) and
-0.64% on VSS (run 005).
+0.64% on VSS (run 006).
 
 In a hierarchy the limit would be shared out between the levels, because
 their drops add. This block is flat and takes the whole 2% from its M9 pins

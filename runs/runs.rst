@@ -78,3 +78,13 @@ Area is the standard-cell area without macros.
      - 0
      - 72,233
      - 10,525
+   * - 006 release 1.0, clean checkout, sign-off with the release bars
+     - 4d1559f
+     - GDS and views, SIGNOFF PASS (release)
+     - +36.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 72,233
+     - 10,525
