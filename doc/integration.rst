@@ -184,6 +184,21 @@ with ``scan_en`` and ``test_mode`` at 1. In test mode the clock gates are open.
 Every register resets through its D input, which the scan enable overrides
 during shift, so the resets need no path around their synchronizers.
 
+=========  ==============  ===========  ==========
+Chains     Clock           Flip-flops   Output
+=========  ==============  ===========  ==========
+0          ``core_clk``    1,149        inverted
+1 to 7     ``core_clk``    1,150        direct
+8 to 11    lane clock      430          direct
+12         ``apb_clk``     95           inverted
+=========  ==============  ===========  ==========
+
+The scan flip-flops of the kit have an inverting output only, so every
+flip-flop inverts the pattern and a chain of odd length inverts it at its
+output, as chains 0 and 12 do. The tester must expect the pattern inverted
+at those two outputs. The figures are from the scan check of
+run 006, which shifted a pattern through every chain of the final netlist.
+
 Hand-off views
 ==============
 
