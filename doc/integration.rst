@@ -9,7 +9,7 @@ this outline from the netlist frozen at RTL freeze, at 53% utilization and
 1.5:1. Signals and clocks use M1 to M7, and the supply pins are on M9. Port
 widths, budgets and the register map are in the interface specification.
 Every figure in these notes is from run 006, the sign-off of release 1.0
-(commit 4d1559f from a clean checkout), unless another run is named.
+(commit b473935 from a clean checkout), unless another run is named.
 
 Outline and pins
 ================

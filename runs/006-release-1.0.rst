@@ -1,12 +1,12 @@
 006: release 1.0
 ================
 
-Release 1.0 is commit 4d1559f. We cloned it into a new folder, linked
+Release 1.0 is commit b473935. We cloned it into a new folder, linked
 ``build/`` to an empty folder and ran ``make signoff
 SIGNOFF_FLAGS=--release`` with the thread counts as committed. It
 synthesized the block, laid it out, extracted it, wrote the views, ran the
 sign-off once with the release bars and then every own check of the
-project, in 51 minutes. Every step passed.
+project, in 54 minutes. Every step passed.
 
 .. code-block:: text
 
@@ -30,6 +30,12 @@ project, in 51 minutes. Every step passed.
    check_floorplan 1_floorplan: 0 failed
    check_floorplan 3_place: 0 failed
    8 passed, 0 failed
+
+The same command had passed in every step on commit 4d1559f, in 51
+minutes and with the same figures. The committed views of that commit began
+with the header line of the program that wrote them. ``flow/views.tcl`` now
+replaces that line with the make target, the first line of each view is all
+that changed, and the release was run again on b473935.
 
 The layout is that of run 005: the DEF is byte-identical, and every figure
 of the sign-off equals that run's (setup +36.7 ps at SS, hold +8.5 ps at FF,
@@ -77,8 +83,9 @@ rows:
    scan_out[12]   func   ss     early      374.91     375.20    -0.29  ok
    tolerance: 2.0 ps or 2.0% of the block figure; 0 misses
 
-The CI command (``.ci/run``) passed on the same commit in a fresh clone with
-an empty ``HOME``: 7 passed, 0 failed, in 16 minutes.
+The CI command (``.ci/run``) passed in a fresh clone with an empty ``HOME``:
+7 passed, 0 failed, in 16 minutes on 4d1559f and in 15 minutes on da6ce58,
+which adds only the integration notes' scan table to b473935.
 
 The sign-off's notes are those of run 005: equivalence and the RTL check
 with ``scan_en`` at 0, 1,941 of 33,754 RTL compare points on random cycles,

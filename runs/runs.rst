@@ -79,7 +79,7 @@ Area is the standard-cell area without macros.
      - 72,233
      - 10,525
    * - 006 release 1.0, clean checkout, sign-off with the release bars
-     - 4d1559f
+     - b473935
      - GDS and views, SIGNOFF PASS (release)
      - +36.7
      - 0

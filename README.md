@@ -18,7 +18,7 @@ the west edge and soft bits leaving on the east edge. `make picture` draws it
 from the final DEF; run 005 compares it with the floorplan of the
 specification.
 
-**Release 1.0 is commit 4d1559f.** From a clean checkout of that commit,
+**Release 1.0 is commit b473935.** From a clean checkout of that commit,
 `make signoff SIGNOFF_FLAGS=--release` built the block and its views and gave
 SIGNOFF PASS under the release bars (run 006, 30 checks passed), and every own check
 of the project passed on the same layout. The hand-off to chip integration is
@@ -28,7 +28,7 @@ abstract, timing models and interface constraints of the release are in
 
 ## Targets and results
 
-Figures come from run 006 (commit 4d1559f), from the sign-off report unless a
+Figures come from run 006 (commit b473935), from the sign-off report unless a
 row names one of the project's own scripts. Figures that touch the SRAMs
 rest on typical-only views and are estimates.
 
