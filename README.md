@@ -94,6 +94,11 @@ Open, and known weaknesses:
   flip-flops do not tie their scan-input checks to the scan enable, and the
   models carry the OCV derate in their checks but not in their delays
   (integration notes).
+- Each own check was seen to fail once on a bad input (run 005). Not
+  faulted: the placement stage of the floorplan check, and the netlist half
+  of the reset check with the three dropped resets of the RTL run. The clock
+  fault was an unrouted buffer chain, and the Gray fault scaled one net's
+  parasitics.
 - The worst-path report runs in the router only, whose timer picks another
   reference register for the port budgets than the sign-off (26 ps on
   `scan_out[7]`, with over 200 ps of slack).
