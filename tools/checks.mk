@@ -8,7 +8,7 @@ CHECK_THREADS ?= 2
 # MODELS
 # The kit models carry RVT names alone, so each run writes an LVT and SLVT copy under build/.
 MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
-CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # SCAN SHIFT
 # The default netlist is remade by the placement when it is stale. A netlist given on the
@@ -104,7 +104,7 @@ endef
 # The RTL starts every reset synchronizer asserted, as the kit stages are at power-up, so that a
 # register without a reset stays X while the reset is held. The netlist needs no such start,
 # because its gates carry the X of a reset that has not settled.
-reset-check-rtl: design.json $(CHECK_RTL_FILES) tb/models/upt_kit_cells.v tests/reset/reset_sync_start.sv tests/reset/reset_check_tb.sv
+reset-check-rtl: $(DESIGN_JSON) $(CHECK_RTL_FILES) tb/models/upt_kit_cells.v tests/reset/reset_sync_start.sv tests/reset/reset_check_tb.sv
 	$(call run_reset_check,rtl,$(CHECK_RTL_FILES) $(MACRO_MODELS) tb/models/upt_kit_cells.v tests/reset/reset_sync_start.sv,,RTL of design.json,$(RESET_STARTS))
 
 reset-check-netlist: $(RESET_NETLIST) tests/scan/cell_models.py tests/reset/reset_check_tb.sv

@@ -8,14 +8,15 @@ POPPY ?= poppy
 PNR ?= laypnr
 
 # SOURCES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 ASAP7_NLDM := /opt/orfs/flow/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(sort $(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
               $(ASAP7_NLDM)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
               $(ASAP7_NLDM)/fakeram_256x128.lib $(ASAP7_NLDM)/fakeram7_256x32.lib
 
 # SYNTHESIS
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 4
 SYNTH_EFFORT ?= medium
 SYNTH_NETLIST := $(SYNTH_DIR)/kilauea_upt.v
@@ -25,7 +26,7 @@ synth: $(SYNTH_NETLIST)
 
 # Synthesis reruns when the content of its inputs changes, not their dates: the stamp holds their
 # hashes and is rewritten only when one differs.
-$(SYNTH_DIR)/synth.inputs: tools/synth.tcl design.json $(RTL_FILES) $(wildcard constraints/*.sdc) SYNTH_STAMP_FORCE
+$(SYNTH_DIR)/synth.inputs: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) SYNTH_STAMP_FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out SYNTH_STAMP_FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -83,8 +84,8 @@ equivalence-placed: $(PLACED_NETLIST)
 # SIMULATION
 # The testbench and its models, after the RTL, as design.json lists them, with packages first.
 SIM_DIR := build/sim
-SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+SIM_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))'))
 SIM_FILES := $(RTL_FILES) $(filter %_pkg.sv,$(BENCH_FILES)) $(filter-out %_pkg.sv,$(BENCH_FILES))
 SIM_TEST ?= workload
 SIM_SEED ?= 1
