@@ -1,0 +1,147 @@
+{
+  "top": "kilauea_upt",
+  "files": [
+    "build/eco/src/rtl/kilauea_upt_pkg.sv",
+    "build/eco/src/rtl/common/upt_trig_pkg.sv",
+    "build/eco/src/rtl/common/upt_clock_gate.sv",
+    "build/eco/src/rtl/common/upt_reset_sync.sv",
+    "build/eco/src/rtl/common/upt_sram_ctx.sv",
+    "build/eco/src/rtl/common/upt_sram_stat.sv",
+    "build/eco/src/rtl/common/upt_sync_bit.sv",
+    "build/eco/src/rtl/ingress/upt_ingress.sv",
+    "build/eco/src/rtl/ingress/upt_ingress_reader.sv",
+    "build/eco/src/rtl/ingress/upt_lane_deskew.sv",
+    "build/eco/src/rtl/ingress/upt_lane_writer.sv",
+    "build/eco/src/rtl/timing/upt_gardner_detector.sv",
+    "build/eco/src/rtl/timing/upt_interpolator.sv",
+    "build/eco/src/rtl/timing/upt_timing_filter.sv",
+    "build/eco/src/rtl/timing/upt_timing_loop.sv",
+    "build/eco/src/rtl/equalizer/upt_butterfly.sv",
+    "build/eco/src/rtl/equalizer/upt_lms_update.sv",
+    "build/eco/src/rtl/carrier/upt_carrier.sv",
+    "build/eco/src/rtl/carrier/upt_carrier_bps.sv",
+    "build/eco/src/rtl/carrier/upt_carrier_llr.sv",
+    "build/eco/src/rtl/carrier/upt_carrier_preamble.sv",
+    "build/eco/src/rtl/carrier/upt_soft_output.sv",
+    "build/eco/src/rtl/context/upt_apb_slave.sv",
+    "build/eco/src/rtl/context/upt_context_manager.sv",
+    "build/eco/src/rtl/context/upt_event_counter.sv",
+    "build/eco/src/rtl/context/upt_grant_sequencer.sv",
+    "build/eco/src/rtl/context/upt_macro_port.sv",
+    "build/eco/src/rtl/context/upt_register_file.sv",
+    "build/eco/src/rtl/kilauea_upt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "build/eco/src/tb/upt_tb_pkg.sv",
+      "build/eco/src/tb/upt_tb.sv",
+      "build/eco/src/tb/models/fakeram_256x128.v",
+      "build/eco/src/tb/models/fakeram7_256x32.v",
+      "build/eco/src/tb/models/upt_kit_cells.v"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=drift",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=lane_reset",
+      "+test=back_to_back",
+      "+test=apb_collisions",
+      "+test=grant_errors",
+      "+test=review",
+      "+test=preamble"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/model/kilauea_model/top.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
