@@ -1,3 +1,17 @@
+# RELEASE 1.1
+# With ECO set, make works on the release 1.1 layout: an ECO on release 1.0's routed database,
+# built in build/eco from the patches in eco/. Release 1.0 itself is built as before.
+ECO ?=
+ifneq ($(ECO),)
+FLOW_RESULTS := build/eco/flow
+DESIGN_JSON  := eco/design.json
+SYNTH_DIR    := build/eco/synth
+VIEWS_DIR    := views/1.1
+endif
+
+FLOW_RESULTS ?= build/flow
+VIEWS_DIR    ?= views
+
 include tools/tools.mk
 include tools/checks.mk
 include .ci/ci.mk
@@ -5,7 +19,6 @@ include signoff/signoff.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_RESULTS ?= build/flow
 FLOW_NETLIST ?= build/synth/kilauea_upt.v
 FLOW_SDC     ?= constraints/flow.sdc
 FLOW_THREADS ?= 8
@@ -38,12 +51,6 @@ $(R)/%.inputs: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(R)/1_floorplan.inputs: $(COMMON) flow/floorplan.tcl flow/scan.tcl $(FLOW_NETLIST)
-$(R)/2_pdn.inputs: $(COMMON) flow/pdn.tcl $(R)/1_floorplan.odb
-$(R)/3_place.inputs: $(COMMON) flow/place.tcl flow/scan.tcl $(R)/2_pdn.odb
-$(R)/4_cts.inputs: $(COMMON) flow/cts.tcl $(R)/3_place.odb
-$(R)/5_route.inputs: $(COMMON) flow/route.tcl $(R)/4_cts.odb
-$(R)/6_final.inputs: $(COMMON) flow/finish.tcl flow/extract.tcl flow/report.tcl scripts/merge_gds.py $(R)/5_route.odb
 $(R)/views.inputs: $(COMMON) flow/views.tcl $(R)/6_final.odb
 
 # STAGES
@@ -57,6 +64,28 @@ define stage
 	  tail -25 $(R)/logs/$(2).log; echo "$(1): failed, see $(R)/logs/$(2).log"; exit 1; \
 	fi
 endef
+
+# PARASITICS
+# The router's own extraction reads about 10% more wire capacitance than OpenROAD's from the same
+# rules, which is what sign-off runs. Each finished stage is therefore extracted by OpenROAD from
+# its DEF and then timed by the router on those parasitics.
+define extraction
+	@echo "$(1) extraction: started $$(date +%T)"
+	@EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(R)/logs/$(1)_extract.log 2>&1 \
+	  || { tail -25 $(R)/logs/$(1)_extract.log; echo "$(1) extraction: failed, see $(R)/logs/$(1)_extract.log"; exit 1; }
+	@EXTRACT_STAGE=$(1) $(PNR) -exit flow/report.tcl > $(R)/logs/$(1)_report.log 2>&1 \
+	  || { tail -25 $(R)/logs/$(1)_report.log; echo "$(1) report: failed, see $(R)/logs/$(1)_report.log"; exit 1; }
+	@grep -E "^(worst slack|tns)" $(R)/logs/$(1)_report.log
+endef
+
+# RELEASE 1.0 STAGES
+ifeq ($(ECO),)
+$(R)/1_floorplan.inputs: $(COMMON) flow/floorplan.tcl flow/scan.tcl $(FLOW_NETLIST)
+$(R)/2_pdn.inputs: $(COMMON) flow/pdn.tcl $(R)/1_floorplan.odb
+$(R)/3_place.inputs: $(COMMON) flow/place.tcl flow/scan.tcl $(R)/2_pdn.odb
+$(R)/4_cts.inputs: $(COMMON) flow/cts.tcl $(R)/3_place.odb
+$(R)/5_route.inputs: $(COMMON) flow/route.tcl $(R)/4_cts.odb
+$(R)/6_final.inputs: $(COMMON) flow/finish.tcl flow/extract.tcl flow/report.tcl scripts/merge_gds.py $(R)/5_route.odb
 
 $(R)/1_floorplan.odb: $(R)/1_floorplan.inputs
 	$(call stage,floorplan,1_floorplan)
@@ -73,22 +102,12 @@ $(R)/4_cts.odb: $(R)/4_cts.inputs
 $(R)/5_route.odb: $(R)/5_route.inputs
 	$(call stage,route,5_route)
 
-# PARASITICS
-# The router's own extraction reads about 10% more wire capacitance than OpenROAD's from the same
-# rules, which is what sign-off runs. Each finished stage is therefore extracted by OpenROAD from
-# its DEF and then timed by the router on those parasitics.
-define extraction
-	@echo "$(1) extraction: started $$(date +%T)"
-	@EXTRACT_STAGE=$(1) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl > $(R)/logs/$(1)_extract.log 2>&1 \
-	  || { tail -25 $(R)/logs/$(1)_extract.log; echo "$(1) extraction: failed, see $(R)/logs/$(1)_extract.log"; exit 1; }
-	@EXTRACT_STAGE=$(1) $(PNR) -exit flow/report.tcl > $(R)/logs/$(1)_report.log 2>&1 \
-	  || { tail -25 $(R)/logs/$(1)_report.log; echo "$(1) report: failed, see $(R)/logs/$(1)_report.log"; exit 1; }
-	@grep -E "^(worst slack|tns)" $(R)/logs/$(1)_report.log
-endef
-
 $(R)/6_final.odb: $(R)/6_final.inputs
 	$(call stage,finish,6_final)
 	$(call extraction,6_final)
+else
+include eco/eco.mk
+endif
 
 $(R)/6_final.gds: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/merge_gds.py $(R)/6_final.def $@
@@ -120,8 +139,8 @@ $(R)/views/kilauea_upt_%.sdc: scripts/interface_constraints.tcl $(wildcard const
 # and reports stay in the build.
 .PHONY: views-commit
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(R)/views/,$(VIEW_FILES)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(R)/views/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
 # An ECO round repairs timing on the extracted final layout and writes 7_eco beside it.
 $(R)/7_eco.inputs: $(COMMON) flow/eco.tcl flow/extract.tcl flow/report.tcl $(R)/6_final.odb
