@@ -153,6 +153,26 @@ clock tree, 5.1 mW in the other sequential cells and 2.5 mW in
 combinational logic. Leakage is 1.7 mW of the total. The macro figure rests on the typical-only SRAM views and is an estimate, and the activity
 comes from a zero-delay run, so glitch power is left out.
 
+Configuration during traffic
+============================
+
+The registers that shape a burst (timing loop, equalizer, preamble length and
+patterns, carrier and error limit) can be written at any time on a live port.
+Each accepted grant copies them, and its burst runs on that copy up to its
+write-back, so a write takes effect from the next grant accepted after the
+core has performed it. A burst in progress is not disturbed, and a read
+returns the written value.
+
+To apply a change to a known burst, software writes it before that burst's
+grant, allowing for the APB access. An access takes about four APB cycles and
+the core performs a write before ``apb_pready`` is returned, so a write whose
+access has ended before the grant applies to that burst. The edge at which a
+write is taken is given under Contention in the interface specification.
+
+CONTROL enable and the lane skews are used as written. The lane skews move
+the ingress latency and are written only while no burst is in flight, before
+a joint lane reset, as in the sequence below.
+
 Programming after reset
 =======================
 
@@ -166,7 +186,8 @@ sequence is:
    shift and error limit.
 2. Have the ADC interface reset the four lanes together, and wait until
    STATUS shows the lanes aligned.
-3. Set CONTROL enable.
+3. Set CONTROL enable. The first burst accepted after that runs on the
+   restored configuration.
 4. Range again through the burst offset register, because the realignment
    may have moved the ingress latency.
 

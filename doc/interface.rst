@@ -81,6 +81,7 @@ Event                             Edge
 ================================  ===============================================
 Grant registered                  ``E``
 Preload read issued               ``E + 1``
+Burst configuration copied        ``E + 1``, the preamble patterns into the carrier
 Macros read                       ``E + 2``
 ``preload_valid``, units loaded   high in the cycle that ends at ``E + 4``
 First symbol at the ingress       ``E + 8`` (``GRANT_LEAD``)
@@ -160,9 +161,30 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================
 
 Counters saturate at 0xFFFF and a write of any value clears them (WC).
-Configuration registers are not written by hardware. Their values are in use
-as soon as the write is performed, so they must not be changed during a
-burst.
+Configuration registers are not written by hardware, and a read returns the
+value written. The burst-scoped registers below may be written at any time,
+bursts running or not. Each accepted grant copies them at ``E + 1`` and the
+burst runs on that copy until its write-back. Which burst a write reaches is
+given under Contention. Release 1.0 used every write at once.
+
+============================================  =====  =======================================
+Register                                      Scope  Reason
+============================================  =====  =======================================
+CONTROL                                       live   enable is judged at the acceptance
+                                                     itself
+LANE_SKEW                                     live   acts on the lane streams between bursts
+                                                     and moves the ingress latency, so it is
+                                                     written only with no burst in flight,
+                                                     before a joint lane reset
+TIMING_LOOP, EQUALIZER, CARRIER, ERROR_LIMIT  burst  read by the units for the whole burst
+PREAMBLE_LENGTH                               burst  read by the carrier for the whole burst.
+                                                     The acceptance check reads the written
+                                                     value, which is the value copied at the
+                                                     same edge, so acceptance and framing
+                                                     agree
+PREAMBLE_X_LOW to PREAMBLE_Y_HIGH             burst  loaded into the carrier's pattern
+                                                     register, which is their copy
+============================================  =====  =======================================
 
 A context word holds the taps of one filter and one 16-bit field. Tap k sits
 at bits 28k+27 to 28k with I in the low 14 bits and Q in the high 14 bits,
@@ -204,6 +226,12 @@ Grant during a preload (edge 1 on edge 2 to 4)    Dropped, COUNT_PRELOAD.
 Same ONU back to back at ``GAP_MIN``              Accepted. The second preload reads the words
                                                   that the first burst wrote back.
 Two grants in consecutive cycles                  The second is dropped (preload).
+Configuration write against a grant               A write that the core performs at ``E`` or
+                                                  earlier applies to that burst, one performed at
+                                                  ``E + 1`` or later to the next accepted grant.
+                                                  A dropped grant copies nothing, so a write
+                                                  performed around it also applies to the next
+                                                  accepted grant.
 Converged flag 0 at the write-back                ``u_err`` and ``u_slip`` written, context words
                                                   kept, COUNT_UNCONVERGED, STATUS[15].
 Indirect command while one is busy                ``apb_pslverr``, the command and the
@@ -221,18 +249,18 @@ resets synchronously. The lane resets are synchronous to their lane clocks.
 ===================  ==================================================  ===========================================
 Reset alone          Effect                                              In the first cycle after it
 ===================  ==================================================  ===========================================
-``core_rst_n``       Pipeline, sequencer, counters, flags and            A grant is dropped (disabled). An APB
-                     configuration return to reset values, CONTROL       access in the first three APB cycles may
-                     enable to 0. The lanes stay unaligned until all     still see the reset and end in
-                     four are reset together. A burst in progress is     ``apb_pslverr``; it is never performed.
-                     dropped without ``sb_abort``, its write-back is     Later accesses complete normally.
-                     not done, no macro is accessed in the reset
-                     cycles and the memories keep their contents. An
-                     APB access in flight or started during the reset
-                     ends in ``apb_pslverr`` at once and is never
-                     performed.
+``core_rst_n``       Pipeline, sequencer, counters, flags,               A grant is dropped (disabled). An APB
+                     configuration and its burst copy return to reset    access in the first three APB cycles may
+                     values, CONTROL enable to 0. The lanes stay         still see the reset and end in
+                     unaligned until all four are reset together. A      ``apb_pslverr``; it is never performed.
+                     burst in progress is dropped without                Later accesses complete normally.
+                     ``sb_abort``, its write-back is not done, no
+                     macro is accessed in the reset cycles and the
+                     memories keep their contents. An APB access in
+                     flight or started during the reset ends in
+                     ``apb_pslverr`` at once and is never performed.
 ``apb_rst_n``        Only the bus interface and its half of the          An access completes normally and sees
-                     handshake are cleared. An access in flight is       the configuration in use.
+                     handshake are cleared. An access in flight is       the written configuration.
                      abandoned and not performed unless the core had
                      already performed it. Configuration and bursts
                      continue undisturbed.

@@ -25,6 +25,11 @@ The bit-true model is ``model/kilauea_model/carrier.py``. Every step below is
 defined there with the same names, and the unit testbench compares the RTL
 with it cycle by cycle.
 
+The ``cfg_*`` inputs other than the preamble patterns are driven from the
+burst copy of the configuration in the context manager, which is loaded when
+a grant is accepted and holds until the next accepted grant. They are
+therefore constant for the whole burst.
+
 Number formats
 --------------
 
@@ -153,6 +158,16 @@ Preamble search
 The first P = ``cfg_preamble_length`` tagged symbols (8 to 32) carry the
 patterns ``cfg_preamble_x`` and ``cfg_preamble_y``. Pattern symbol j is in
 bits 2j+1:2j. Bit 0 is set for a negative I and bit 1 for a negative Q.
+
+The pattern register takes both patterns from the written PREAMBLE_X and
+PREAMBLE_Y registers on ``pattern_load``, which is ``burst_accepted`` from the
+context manager. It loads at the edge that samples the acceptance (edge 2 of
+the burst sequence), three edges before the preload edge, and the carrier's
+gated clock already runs at that edge. It then shifts by one symbol for each
+compared symbol. The register is the burst's copy of the patterns, so a
+pattern written after the acceptance waits for the next burst. The match
+counts and every other state of the carrier load or clear at the preload
+edge.
 
 A quadrant index is given to the signs (nI, nQ) of a symbol or of a pattern
 symbol as 2 nQ + (nI xor nQ), so (+,+) is 0, (-,+) is 1, (-,-) is 2 and

@@ -16,8 +16,8 @@ Module                     Contents
                            of one macro, placed beside it
 ``upt_apb_slave``          APB bus interface on ``apb_clk`` and the APB half of
                            the register handshake
-``upt_register_file``      Core half of the handshake, configuration, status,
-                           counters, indirect memory access
+``upt_register_file``      Core half of the handshake, configuration and its
+                           burst copy, status, counters, indirect memory access
 ``upt_event_counter``      16-bit saturating counter, cleared by a write
 =========================  =====================================================
 
@@ -37,7 +37,8 @@ Edge    Step
 ======  ==============================================================
 1       ``grant_start``, ``grant_onu``, ``grant_length`` registered
 2       Command registers of ``u_ctx0`` to ``u_ctx3`` and ``u_slip``
-        take a read of the ONU. First gated unit edge.
+        take a read of the ONU. Burst copy of the configuration and
+        the carrier's pattern register loaded. First gated unit edge.
 3       The five macros read
 4       Read data captured in the channel registers,
         ``preload_valid`` rises
@@ -72,6 +73,42 @@ length      ``grant_length`` is not larger than the preamble length
 A grant during core reset is ignored and not counted. The gap is counted by a
 17-bit down counter loaded at edge 2 with ``L + GAP_MIN - 1``. Its zero flag
 is registered, so the acceptance path sees one flip-flop.
+
+Burst configuration
+-------------------
+
+The timing loop, the equalizer and the carrier do not read the configuration
+registers directly. The register file keeps a copy of the 54 bits that shape a
+burst, loaded at edge 2 with the acceptance (``event_accepted``) as its
+enable, so a refused grant loads nothing. The copy resets to the registers'
+reset values with ``core_reset``, as the registers themselves do. APB reads,
+CONTROL enable and the lane skews use the written registers.
+
+===========================  ====  ===============  ===========================
+Copy register                Bits  Written in       Read by
+===========================  ====  ===============  ===========================
+``burst_timing_kp_shift``    4     TIMING_LOOP      timing loop
+``burst_timing_ki_shift``    4     TIMING_LOOP      timing loop
+``burst_mu_shift``           4     EQUALIZER        LMS update
+``burst_ref_level``          8     EQUALIZER        LMS update, carrier BPS
+``burst_preamble_length``    6     PREAMBLE_LENGTH  carrier
+``burst_freq_kp_shift``      4     CARRIER          carrier
+``burst_freq_ki_shift``      4     CARRIER          carrier
+``burst_llr_shift``          4     CARRIER          carrier
+``burst_error_limit``        16    ERROR_LIMIT      carrier
+===========================  ====  ===============  ===========================
+
+A write that the core performs at edge 1 or earlier reaches the copy of that
+burst, and one performed at edge 2 or later waits for the next accepted grant.
+The length check compares ``grant_length`` with the written preamble length,
+which is the value the copy takes at the same edge, so the check and the
+carrier's framing always agree. The preamble patterns are not copied here.
+The context manager brings the acceptance out as ``burst_accepted``, and the
+carrier loads the written patterns into its own pattern register with it.
+
+The next copy is loaded at edge 2 of the next accepted grant. A grant is
+accepted only once the running burst's write-back has been issued (the gap
+rule above), so every burst runs on one copy from edge 2 to its write-back.
 
 Symbol tags and aborts
 ----------------------
@@ -219,13 +256,13 @@ Resets
 ======================  =====================================================
 Reset alone             Effect
 ======================  =====================================================
-core                    Sequencer, tags, enables, counters, flags and
-                        configuration return to their reset values, CONTROL
-                        enable to 0. A burst and its write-back are dropped,
-                        no macro is accessed in the reset cycles and the
-                        memories keep their contents. An APB access in
-                        flight or started in reset ends in ``apb_pslverr``
-                        and is never performed.
+core                    Sequencer, tags, enables, counters, flags,
+                        configuration and its burst copy return to their
+                        reset values, CONTROL enable to 0. A burst and its
+                        write-back are dropped, no macro is accessed in the
+                        reset cycles and the memories keep their contents.
+                        An APB access in flight or started in reset ends in
+                        ``apb_pslverr`` and is never performed.
 APB                     Only the bus interface and the APB half of the
                         handshake are cleared. The core drops a request it
                         has taken but not yet performed. Configuration and
