@@ -149,7 +149,7 @@ $(R)/7_eco.odb: $(R)/7_eco.inputs
 	$(call extraction,7_eco)
 
 # CHECKS AND PICTURES
-CHECK_STAGES ?= 1_floorplan 3_place
+CHECK_STAGES ?= $(if $(ECO),6_final,1_floorplan 3_place)
 check-floorplan: $(foreach stage,$(CHECK_STAGES),$(R)/$(stage).odb)
 	for stage in $(CHECK_STAGES); do CHECK_STAGE=$$stage $(PNR) -exit scripts/check_floorplan.tcl || exit 1; done
 
@@ -198,10 +198,12 @@ path-report: $(R)/6_final.odb
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
+# Release 1.1's picture marks the cells that its ECO added to release 1.0's layout.
 LAYOUT_DEF ?= $(R)/6_final.def
-LAYOUT_PNG ?= doc/figures/layout.png
+LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_1.1).png
+LAYOUT_START_DEF ?= $(if $(ECO),build/flow/6_final.def)
 picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) $(PYTHON_EXE) scripts/layout_picture.py
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) $(PYTHON_EXE) scripts/layout_picture.py
 
 clean-flow:
 	rm -rf $(R)

@@ -8,6 +8,20 @@ import klayout.lay as lay
 def_file = os.environ["LAYOUT_DEF"]
 png_file = os.environ["LAYOUT_PNG"]
 platform = os.environ["PLATFORM_DIR"]
+start_def = os.environ.get("LAYOUT_START_DEF", "")
+
+# ECO CELLS
+# With a start layout given, every cell that it does not hold is marked.
+start_names = None
+if start_def:
+    with open(start_def) as start:
+        text_of_start = start.read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text_of_start, re.S | re.M)
+    if section is None:
+        sys.exit(f"{start_def}: no COMPONENTS section")
+    # The DEF escapes the hierarchy separators and brackets, and the names read below do not.
+    start_names = {name.replace("\\", "") for name in re.findall(r"^\s*-\s+(\S+)\s", section.group(1), re.M)}
+    del text_of_start
 
 # UNITS
 # A cell belongs to the first unit whose pattern matches its name. Repair buffers, the clock
@@ -78,6 +92,7 @@ unit_cells = [[] for _ in UNITS]
 part_cells = [[] for _ in PARTS]
 physical = db.Region()
 macros = []
+eco_cells = []
 for inst in top.each_inst():
     name = inst.property(config.instance_property_name)
     if name is None:
@@ -90,6 +105,8 @@ for inst in top.each_inst():
         physical.insert(box)
         continue
     cell = (box.center().x * dbu, box.center().y * dbu, box.area() * dbu * dbu)
+    if start_names is not None and name.replace("\\", "") not in start_names:
+        eco_cells.append(cell)
     for index, (label, pattern, color) in enumerate(UNITS):
         if re.match(pattern, name):
             unit_regions[index].insert(box)
@@ -138,6 +155,8 @@ for label, cells in groups:
 for name, master, box in sorted(macros):
     print(f"{name:22s} {master:16s} ({box.left * dbu:5.1f} {box.bottom * dbu:5.1f} "
           f"{box.right * dbu:5.1f} {box.top * dbu:5.1f})")
+if start_names is not None:
+    print(f"ECO cells: {len(eco_cells)} not in {start_def}, {area(eco_cells):.0f} um2")
 
 # PICTURE LAYERS
 picture = db.Layout()
@@ -158,6 +177,7 @@ outline_layer = new_layer(0x000000, 0x303030, 1, 1)
 macro_layer = new_layer(0x909090, 0x202020, 5, 2)
 pin_layer = new_layer(0x404040, 0x404040, 0, 1)
 text_layer = new_layer(0x000000, 0x000000, 1, 0)  # width 0 drops the dot at each text origin
+eco_layer = new_layer(0x000000, 0x000000, 0, 1)
 
 
 def micron(value):
@@ -182,6 +202,10 @@ for index, layer in enumerate(unit_layers):
     sheet.shapes(layer).insert(unit_regions[index].merged())
 sheet.shapes(outline_layer).insert(die)
 sheet.shapes(outline_layer).insert(core)
+
+# A cell is a few pixels wide in the picture, so each ECO cell is drawn as a 1.6 um square.
+for x, y, cell_area_um2 in eco_cells:
+    sheet.shapes(eco_layer).insert(db.DBox(x - 0.8, y - 0.8, x + 0.8, y + 0.8).to_itype(dbu))
 
 # MACROS
 for name, master, box in macros:
@@ -261,6 +285,10 @@ text("fill, decap and tap cells", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign
 y -= 6.0
 swatch(macro_layer, legend_x, y)
 text("SRAM macro", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
+if start_names is not None:
+    y -= 6.0
+    swatch(eco_layer, legend_x, y)
+    text(f"ECO cell ({len(eco_cells)})", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
 y -= 8.0
 text(f"{cell_area:,.0f} um2 of standard cells", legend_x, y, 2.6)
 y -= 4.5
