@@ -231,3 +231,72 @@ units.
        lanes have been reset together. The integration notes state it for
        the ADC interface.
      - ``core_reset`` run. Ingress unit bench, core reset alone.
+
+
+Release 1.1
+-----------
+
+Release 1.1 copies the burst-scoped configuration at each accepted grant
+(interface specification, Register map). The request for it was reviewed
+against the specification before any design work, with the same rule of a
+shown failing case for each fault. Rows C1 to C4 are that review. The design
+follows the corrected request, so it had no second review. The runs named in
+these rows pass on release 1.1's RTL and fail on release 1.0's (run 007).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A copy loaded on any edge other than the one that samples the
+       acceptance. Loaded at the preload (``E + 4``), a PREAMBLE_LENGTH
+       write from 16 to 24 performed at ``E + 2`` lets a 20-symbol grant be
+       accepted by 16 and framed by 24, so the burst has no payload. Loaded
+       on the grant edge ``E``, a write performed at ``E`` reaches the
+       acceptance but not the copy, with the same result the other way
+       round.
+     - serious
+     - The copy is loaded at ``E + 1`` with the acceptance as its enable. A
+       write performed at ``E`` or earlier applies to the burst, one at
+       ``E + 1`` or later to the next accepted grant.
+     - ``config_edges`` run, every burst-scoped register written on
+       ``E - 1``, ``E``, ``E + 1``, ``E + 2``, in mid-burst and on the
+       write-back edge.
+   * - C2
+     - The acceptance check reading the copy. The copy still holds the
+       previous burst's PREAMBLE_LENGTH, so after a change from 24 to 16 a
+       20-symbol grant is dropped as too short, and after 16 to 24 it is
+       accepted and then framed by 24.
+     - serious
+     - The acceptance reads the written register, which is the value that
+       the copy takes on the same edge.
+     - ``config_bursts`` run, PREAMBLE_LENGTH moved between 16 and 24
+       around grants of 20, 24 and 25 symbols.
+   * - C3
+     - Copy registers behind a clock gate hung on a core leaf. The latest
+       core sinks arrive at 254.2 ps and the earliest at 194.4 ps at SS
+       (run 006), 59.8 ps of the 80 ps skew target, so a gate and its
+       branch below a leaf put the copies beyond the target.
+     - serious
+     - The copies are ordinary sinks of existing core leaves that clock
+       registers alone, near their loads, with a load-enable multiplexer at
+       D.
+     - Clock report of the release 1.1 layout (run 007): core 194.7 to
+       254.5 ps, skew 59.8 ps at SS.
+   * - C4
+     - Release 1.0's ``eco`` stage as the repair step. It loads
+       ``6_final`` by name and repairs the whole block with free
+       legalization, so it would either work on release 1.0's database or
+       resize and move start cells of the ECO's.
+     - serious
+     - The ECO has its own repair step (``flow/eco_repair.tcl``) on its
+       own database and extraction. Start cells and nets are held from the
+       repair and locked in every legalization, so only paths through new
+       and rewired cells are repaired.
+     - ``frozen`` check of the release 1.1 sign-off (run 007): no cell
+       moved, removed or resized.

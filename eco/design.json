@@ -120,7 +120,9 @@
       "+test=apb_collisions",
       "+test=grant_errors",
       "+test=review",
-      "+test=preamble"
+      "+test=preamble",
+      "+test=config_edges",
+      "+test=config_bursts"
     ]
   },
   "spec": "doc/spec.rst",
