@@ -4,7 +4,7 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-reset ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_STEPS := ci-function ci-function-eco ci-reset ci-reset-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
 # The layout runs in a folder of its own, so that CI leaves the working flow alone.
@@ -24,8 +24,16 @@ ci:
 ci-function:
 	signoff run signoff/kilauea_upt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
 
+# Release 1.1's RTL and bench are the patched copy that make ECO=1 eco-src writes.
+ci-function-eco:
+	$(CI_MAKE) eco-src ECO=1
+	signoff run signoff/kilauea_upt_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco -j 4
+
 ci-reset:
 	$(CI_MAKE) reset-check-rtl
+
+ci-reset-eco:
+	$(CI_MAKE) reset-check-rtl ECO=1
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)

@@ -1,19 +1,28 @@
 # SIGN-OFF
-# A clean checkout is built to GDS and its views, then the sign-off command and the project's own
-# checks run on that layout. Every step runs even after a failure, and the last line counts them.
+# A clean checkout builds release 1.0 to GDS and its views, then release 1.1 as an ECO on that
+# layout. The sign-off command and the project's own checks run on each layout in turn. Every
+# step runs even after a failure, and the last line counts them.
 SIGNOFF_STEPS := signoff-run scan-check reset-check clock-report gray-report check-views vt-mix check-floorplan
+SIGNOFF_RELEASES := 1.0:build/flow 1.1:build/eco/flow
 
 .PHONY: signoff signoff-run gray-report model
 
-signoff: finish views
+signoff:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=build/flow/6_final.v RESET_NETLIST=build/flow/6_final.v; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); echo "== $$step failed"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  results=$${release#*:}; eco=$$([ $$results = build/flow ] || echo 1); \
+	  echo "== release $${release%%:*}: layout and views"; \
+	  if ! $(MAKE) --no-print-directory finish views ECO=$$eco; then \
+	    failed=$$((failed + 1)); echo "== release $${release%%:*}: build failed"; continue; \
 	  fi; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "== release $${release%%:*}: $$step"; \
+	    if $(MAKE) --no-print-directory $$step ECO=$$eco SCAN_NETLIST=$$results/6_final.v RESET_NETLIST=$$results/6_final.v; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); echo "== release $${release%%:*}: $$step failed"; \
+	    fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -21,16 +30,18 @@ signoff: finish views
 # A release is signed off with SIGNOFF_FLAGS=--release, which applies the release bars.
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),_eco).toml
+
 signoff-run:
-	signoff run signoff/kilauea_upt.toml $(SIGNOFF_FLAGS) -j 8
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8
 
 # The Gray-bus report reads the parasitics that the flow extracted from the final layout, at both
 # corners, so that it never falls back to the placement's wire estimate. It goes with the views.
-gray-report: build/flow/6_final.ss.spef build/flow/6_final.ff.spef
-	mkdir -p build/flow/views
-	GRAY_DEF=build/flow/6_final.def GRAY_SPEF_SS=build/flow/6_final.ss.spef GRAY_SPEF_FF=build/flow/6_final.ff.spef \
-	  GRAY_REPORT=build/flow/views/gray_bus_report.txt openroad -exit -threads 4 scripts/gray_bus_report.tcl
-	cat build/flow/views/gray_bus_report.txt
+gray-report: $(FLOW_RESULTS)/6_final.ss.spef $(FLOW_RESULTS)/6_final.ff.spef
+	mkdir -p $(FLOW_RESULTS)/views
+	GRAY_DEF=$(FLOW_RESULTS)/6_final.def GRAY_SPEF_SS=$(FLOW_RESULTS)/6_final.ss.spef GRAY_SPEF_FF=$(FLOW_RESULTS)/6_final.ff.spef \
+	  GRAY_REPORT=$(FLOW_RESULTS)/views/gray_bus_report.txt openroad -exit -threads 4 scripts/gray_bus_report.tcl
+	cat $(FLOW_RESULTS)/views/gray_bus_report.txt
 
 # The two Murphi models of the context store run outside CI.
 model:
