@@ -56,7 +56,7 @@ Carrier recovery     Frequency NCO and integrator, blind phase search    11,500 
 Context manager      Grant register, preload and write-back sequencer,   4,500    7,162
                      capture and write registers, APB slave, toggle
                      handshake, register file, indirect SRAM access,
-                     statistics.
+                     statistics, burst copy of the configuration.
 Total                Before clock tree, scan and repair                  48,500   62,609
 ===================  ==================================================  =======  ===========
 
