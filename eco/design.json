@@ -111,18 +111,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=drift",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=lane_reset",
-      "+test=back_to_back",
-      "+test=apb_collisions",
-      "+test=grant_errors",
-      "+test=review",
-      "+test=preamble",
-      "+test=config_edges",
-      "+test=config_bursts"
+      "+test=workload +vectors=build/eco/src/tests/cases",
+      "+test=drift +vectors=build/eco/src/tests/cases",
+      "+test=core_reset +vectors=build/eco/src/tests/cases",
+      "+test=apb_reset +vectors=build/eco/src/tests/cases",
+      "+test=lane_reset +vectors=build/eco/src/tests/cases",
+      "+test=back_to_back +vectors=build/eco/src/tests/cases",
+      "+test=apb_collisions +vectors=build/eco/src/tests/cases",
+      "+test=grant_errors +vectors=build/eco/src/tests/cases",
+      "+test=review +vectors=build/eco/src/tests/cases",
+      "+test=preamble +vectors=build/eco/src/tests/cases",
+      "+test=config_edges +vectors=build/eco/src/tests/cases",
+      "+test=config_bursts +vectors=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,6 +70,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout stitches the chains after placement, and the RTL ties the scan outputs low"
-
-[power]
-workload = "test=workload"

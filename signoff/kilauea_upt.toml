@@ -1,6 +1,9 @@
 include = ["signoff/kilauea_upt.limits.toml", "signoff/kilauea_upt.common.toml"]
 design = "design.json"
 
+[power]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/kilauea_upt.v"
 def = "build/flow/6_final.def"

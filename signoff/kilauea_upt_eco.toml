@@ -2,6 +2,10 @@ include = ["signoff/kilauea_upt.limits.toml", "signoff/kilauea_upt.common.toml"]
 name = "kilauea_upt-eco"
 design = "eco/design.json"
 
+# The patched copy's runs read their vectors from the copy.
+[power]
+workload = "+test=workload +vectors=build/eco/src/tests/cases"
+
 [files]
 synth = "build/eco/synth/kilauea_upt.v"
 def = "build/eco/flow/6_final.def"
