@@ -15,3 +15,19 @@ kilauea_upt,setup_slack_ns,0.036656
 kilauea_upt,synth_cells,62009
 kilauea_upt,timed_endpoints,45488
 kilauea_upt,wire_length_um,462693
+kilauea_upt-eco,bench_symbols_per_cycle,1
+kilauea_upt-eco,bench_traffic_end_ns,18115.5
+kilauea_upt-eco,bench_traffic_start_ns,14228.4
+kilauea_upt-eco,cell_area_um2,10565.2
+kilauea_upt-eco,core_area_um2,30262.2
+kilauea_upt-eco,die_area_um2,31814.9
+kilauea_upt-eco,excepted_endpoints,732
+kilauea_upt-eco,exceptions,24
+kilauea_upt-eco,hold_slack_ns,0.008962
+kilauea_upt-eco,max_delays_ns,11.8
+kilauea_upt-eco,period_ns,1
+kilauea_upt-eco,power_mw,49.5681
+kilauea_upt-eco,setup_slack_ns,0.036656
+kilauea_upt-eco,synth_cells,62805
+kilauea_upt-eco,timed_endpoints,45704
+kilauea_upt-eco,wire_length_um,465414
