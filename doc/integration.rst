@@ -275,3 +275,43 @@ port's budget against its clock, the treatment of the asynchronous inputs
 inside the block, the scan chains and the test controls, and the as-built
 insertion of each clock at SS and FF. Every budget counts from the mean
 arrival of its clock at the block's registers.
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout with one functional ECO, the
+burst copy of the configuration (interface specification, Register map). For
+the chip it changes only what software may do on a live port
+(Configuration during traffic, above). The outline, the pins and their
+places, the supply pins and the port budgets are those of release 1.0. Its
+views are in ``views/1.1``, written by ``make ECO=1 views`` into
+``build/eco/flow/views`` and copied by ``make ECO=1 views-commit``. The
+figures below are from run 007.
+
+* The abstract equals release 1.0's in its size and in all 268 pins. Only
+  its routing obstructions differ, where the ECO's nets were routed.
+* The timing models and the interface constraints are written from the ECO
+  layout as for release 1.0. ``make ECO=1 check-views`` finds the models
+  within 0.29 ps of the block over its 60 rows. The interface constraints
+  differ from release 1.0's only in the core clock's insertion.
+* The core clock reaches 9,261 sinks, 54 more than in release 1.0, from 194.7
+  to 254.5 ps at SS (mean 234.2 ps, skew 59.8 ps) and from 111.2 to
+  146.0 ps at FF (mean 134.3 ps). The lane and APB clocks are unchanged, as
+  is the Gray-bus report.
+* The 54 copy registers are scan flip-flops stitched into the core chains,
+  so the chain lengths and the inverted outputs change as below.
+
+=========  ==============  ===========  ==========
+Chain      Clock           Flip-flops   Output
+=========  ==============  ===========  ==========
+0          ``core_clk``    1,149        inverted
+1          ``core_clk``    1,151        inverted
+2          ``core_clk``    1,152        direct
+3          ``core_clk``    1,174        direct
+4          ``core_clk``    1,154        direct
+5          ``core_clk``    1,169        inverted
+6          ``core_clk``    1,154        direct
+7          ``core_clk``    1,150        direct
+8 to 11    lane clock      430          direct
+12         ``apb_clk``     95           inverted
+=========  ==============  ===========  ==========
