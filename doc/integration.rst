@@ -298,6 +298,8 @@ figures below are from run 007.
   to 254.5 ps at SS (mean 234.2 ps, skew 59.8 ps) and from 111.2 to
   146.0 ps at FF (mean 134.3 ps). The lane and APB clocks are unchanged, as
   is the Gray-bus report.
+* Power on the workload is 49.6 mW at SS (49.5 mW in release 1.0), and the
+  IR drop is unchanged, 0.65% on VDD and 0.64% on VSS.
 * The 54 copy registers are scan flip-flops stitched into the core chains,
   so the chain lengths and the inverted outputs change as below.
 

@@ -88,3 +88,13 @@ Area is the standard-cell area without macros.
      - 0
      - 72,233
      - 10,525
+   * - 007 release 1.1, ECO on release 1.0's layout, clean checkout, both releases with the release bars
+     - 025c8ec
+     - GDS and views of both releases, SIGNOFF PASS (release) for each
+     - +36.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 72,519
+     - 10,565

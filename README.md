@@ -9,61 +9,85 @@ of two 5-bit LLRs) to the FEC decoder at 1 GBd. Each burst starts from its
 ONU's state, kept in six SRAM macros. The block is a flat ASAP7 layout at a
 1.0 GHz core clock.
 
-![Layout of the routed block, cells coloured by unit](doc/figures/layout.png)
+![Layout of release 1.1, cells coloured by unit, ECO cells marked](doc/figures/layout_1.1.png)
 
-The routed block of release 1.0, with the placed cells coloured by unit: the
-four context macros along the south edge as two facing pairs with their
-register channels, the statistics macros at the south-east, lanes entering on
-the west edge and soft bits leaving on the east edge. `make picture` draws it
-from the final DEF; run 005 compares it with the floorplan of the
-specification.
+The routed block of release 1.1, with the placed cells coloured by unit and
+the 286 cells of its ECO drawn as black squares: the four context macros
+along the south edge as two facing pairs with their register channels, the
+statistics macros at the south-east, lanes entering on the west edge and soft
+bits leaving on the east edge. `make ECO=1 picture` draws it from the final
+DEF; `make picture` draws release 1.0 (`doc/figures/layout.png`), and run 005
+compares that with the floorplan of the specification.
 
-**Release 1.0 is commit b473935.** From a clean checkout of that commit,
-`make signoff SIGNOFF_FLAGS=--release` built the block and its views and gave
-SIGNOFF PASS under the release bars (run 006, 30 checks passed), and every own check
-of the project passed on the same layout. The hand-off to chip integration is
-described in the integration notes (`doc/integration.rst`), and the
-abstract, timing models and interface constraints of the release are in
-`views/`.
+**Release 1.1 is commit 025c8ec.** It is release 1.0's routed layout with
+one functional ECO: each accepted burst now runs on the configuration that
+stood when it was accepted (interface specification, Register map). From a
+clean checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` built
+release 1.0, then the ECO on its layout, and gave SIGNOFF PASS under the
+release bars for both (run 007), and every own check of the project passed on
+both layouts. The ECO's RTL and bench changes are patches in `eco/`, applied
+to a copy in `build/eco`, so release 1.0 still builds from the same checkout.
+Release 1.1's views are in `views/1.1/`.
+
+**What changed for software.** Release 1.0 used each configuration register
+as soon as it was written, so software had to keep TIMING_LOOP, EQUALIZER,
+PREAMBLE_LENGTH, the preamble patterns, CARRIER and ERROR_LIMIT unchanged
+during bursts, which it cannot see. In release 1.1 they may be written at any
+time: a write that the core performs on the grant edge or earlier applies to
+that burst, a later one to the next accepted grant, and a running burst is
+never disturbed. Readback returns the written value, and CONTROL enable and
+LANE_SKEW act as before. The integration notes give the programming rules.
+
+**Release 1.0 is commit b473935** (run 006), and its figures stand in the
+table below beside release 1.1's. Its abstract, timing models and interface
+constraints are in `views/`, and the hand-off is described in the
+integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-Figures come from run 006 (commit b473935), from the sign-off report unless a
-row names one of the project's own scripts. Figures that touch the SRAMs
-rest on typical-only views and are estimates.
+Release 1.1's figures come from run 007 (commit 025c8ec), release 1.0's
+from run 006 (commit b473935), from the sign-off report unless a row names
+one of the project's own scripts. Figures that touch the SRAMs rest on
+typical-only views and are estimates.
 
-| Target (the specification's) | Limit | Measured |
-|---|---|---|
-| Setup slack, func, SS / TT / FF | >= 0 | +36.7 / +282 / +315 ps |
-| Setup slack, shift, SS | >= 0 | +579 ps |
-| Hold slack, every mode and corner (worst: FF) | >= 0 | +8.5 ps |
-| Throughput (`FIGURE symbols_per_cycle`, workload run) | 1.0 | 1.0 |
-| Core clock insertion delay, SS, all sinks (clock report) | <= 350 ps | 194 to 254 ps |
-| Lane clock insertion delay, SS (clock report) | <= 350 ps | 87 to 114 ps |
-| Skew within a domain, SS, all sinks with SRAMs and gated branches (clock report) | <= 80 ps | 59.8 ps core, 21.0 ps lanes, 12.5 ps APB |
-| Gray pointer buses, worst delay and bit-to-bit spread, SS and FF (Gray-bus report) | <= 800 ps, <= 150 ps | 190.1 ps, 72.9 ps |
-| Tap update, equalizer output to taps (RTL assertion, every bench run in the simulator) | <= 8 cycles | 7 cycles |
-| Burst preload, grant strobe to loaded state (RTL assertion, every bench run in the simulator) | <= 6 cycles | loaded at edge 5 |
-| Static IR drop per rail, SS | <= 2% | 0.65% VDD, 0.64% VSS |
-| Power on the workload, SS (SRAM share an estimate) | none | 49.5 mW |
-| SLVT share of cells (Vt-mix script) | <= 28% | 2.0% |
-| Outline (floorplan check) | 1.5:1, long side east-west | 213.1 x 142.0 um core |
-| Die area at RTL freeze (outline goal) | <= 31,815 um2 | 31,814.9 um2 |
-| Utilization at floorplan (floorplan check) | 53% | 53.0% (56.1% routed) |
-| Routing layers | signals M1 to M7, power M8 and M9 | as required |
-| Router and DRC violations | 0 | 0 |
-| Synthesized cells (size reference 100,000) | <= 150,000 | 62,009 (72,233 placed) |
-| Coverage of lines and branches | >= 90% | 97.3%, 95.0% |
-| Mutants caught, all modules and control | >= 85%, >= 70% | 100%, 100% |
-| Timing models against the routed block (model check) | 2 ps or 2% | 0.29 ps worst of 60 |
+| Target (the specification's) | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Setup slack, func, SS / TT / FF | >= 0 | +36.7 / +282 / +315 ps | +36.7 / +282 / +315 ps |
+| Setup slack, shift, SS | >= 0 | +579 ps | +579 ps |
+| Hold slack, every mode and corner (worst: FF) | >= 0 | +9.0 ps | +8.5 ps |
+| Throughput (`FIGURE symbols_per_cycle`, workload run) | 1.0 | 1.0 | 1.0 |
+| Core clock insertion delay, SS, all sinks (clock report) | <= 350 ps | 195 to 255 ps | 194 to 254 ps |
+| Lane clock insertion delay, SS (clock report) | <= 350 ps | 87 to 114 ps | 87 to 114 ps |
+| Skew within a domain, SS, all sinks with SRAMs and gated branches (clock report) | <= 80 ps | 59.8 ps core, 21.0 ps lanes, 12.5 ps APB | 59.8 ps core, 21.0 ps lanes, 12.5 ps APB |
+| Gray pointer buses, worst delay and bit-to-bit spread, SS and FF (Gray-bus report) | <= 800 ps, <= 150 ps | 190.1 ps, 72.9 ps | 190.1 ps, 72.9 ps |
+| Tap update, equalizer output to taps (RTL assertion, every bench run in the simulator) | <= 8 cycles | 7 cycles | 7 cycles |
+| Burst preload, grant strobe to loaded state (RTL assertion, every bench run in the simulator) | <= 6 cycles | loaded at edge 5 | loaded at edge 5 |
+| Static IR drop per rail, SS | <= 2% | 0.65% VDD, 0.64% VSS | 0.65% VDD, 0.64% VSS |
+| Power on the workload, SS (SRAM share an estimate) | none | 49.6 mW | 49.5 mW |
+| SLVT share of cells (Vt-mix script) | <= 28% | 2.1% | 2.0% |
+| Outline (floorplan check) | 1.5:1, long side east-west | 213.1 x 142.0 um core | 213.1 x 142.0 um core |
+| Die area at RTL freeze (outline goal) | <= 31,815 um2 | 31,814.9 um2 | 31,814.9 um2 |
+| Utilization at floorplan (floorplan check) | 53% | 53.0% (56.2% routed) | 53.0% (56.1% routed) |
+| Routing layers | signals M1 to M7, power M8 and M9 | as required | as required |
+| Router and DRC violations | 0 | 0 | 0 |
+| Synthesized cells (size reference 100,000) | <= 150,000 | 62,805 (72,519 placed) | 62,009 (72,233 placed) |
+| Coverage of lines and branches | >= 90% | 97.7%, 95.6% | 97.3%, 95.0% |
+| Mutants caught, all modules and control | >= 85%, >= 70% | 100%, 100% | 100%, 100% |
+| Timing models against the routed block (model check) | 2 ps or 2% | 0.29 ps worst of 60 | 0.29 ps worst of 60 |
+| ECO: start cells moved (release 1.1's own goal) | 0 | 0 | n/a |
+| ECO: cells added (own goal, estimated before the first ECO run) | <= 350 | 286 | n/a |
+| ECO: nets rerouted (own goal, estimated before the first ECO run) | <= 1,200 | 593 | n/a |
 
 ## What is closed and what is open
 
-Closed: every sign-off check in both modes (func and shift) at SS, TT and
-FF, with extracted parasitics and 5% OCV, under the release bars, and every
-target in the table above. The review findings R1 to R14 and the second
-review's six cases are fixed, each with the run that covers it
-(`doc/design_review.rst`). Nothing stands in `signoff/pending`.
+Closed: every sign-off check of both releases in both modes (func and
+shift) at SS, TT and FF, with extracted parasitics and 5% OCV, under the
+release bars, and every target in the table above, release 1.1's own ECO
+goals and its frozen table (ports, pins, pin order, outline, placement and
+clock tree of release 1.0) included. The review findings R1 to R14, the
+second review's six cases and the four faults of the release 1.1 request (C1
+to C4) are fixed, each with the run that covers it (`doc/design_review.rst`).
+Nothing stands in `signoff/pending`.
 
 Open, and known weaknesses:
 
@@ -103,9 +127,31 @@ Open, and known weaknesses:
   reference register for the port budgets than the sign-off (26 ps on
   `scan_out[7]`, with over 200 ps of slack).
 
+Release 1.1 adds these (run 007):
+
+- The copy's reset values cannot be seen at the ports, so the top-level
+  bench would pass a wrong one. Only the context unit bench checks them, and
+  the unit benches run outside make, CI and the sign-off. The context unit
+  bench had not compiled since commit 481d7e9 on release 1.0's RTL, and
+  release 1.1's bench patch mends it.
+- In the `config_edges` run the bursts at one write position share an ONU,
+  so only each ONU's last context is read back directly and the earlier ones
+  are checked through the next preload. A write during a dropped grant is
+  seen only through the next accepted burst. The timed writes need an APB
+  period of exactly ten core periods, and the bench is at its limit of
+  twelve runs.
+- The ECO's own repair step found nothing to repair within its margins
+  (5 ps setup, 4 ps hold), so it ran but has not been seen mending a
+  violation. Fill was removed around the new cells and placed again
+  (4,110 fill cells out, 3,958 in), which the frozen check does not count.
+- The timing models of release 1.1 were compared with its own layout, not
+  arc by arc with release 1.0's models.
+
 RTL freeze: the RTL is frozen at commit 481d7e9. Any later RTL change needs
 a reason from a report, a review or a failing test, named in its commit
-message. At freeze the synthesized netlist has 62,009 cells (11,018
+message. Release 1.1's change is such a case: its reason is the failure of
+the `config_edges` and `config_bursts` runs on release 1.0 (run 007), and it
+stands outside `rtl/` as `eco/rtl.patch`. At freeze the synthesized netlist has 62,009 cells (11,018
 registers) and 8,788 um2 of cells plus 6,320 um2 of macros. 53% utilization
 and 1.5:1 give a core of 213.1 x 142.0 um and a die of 217.4 x 146.3 um
 (31,815 um2, the outline goal), which the flow derives from the netlist.
@@ -119,13 +165,14 @@ OpenSTA, Verilator, Yosys and KLayout, and the ASAP7 kit and flow scripts at
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: lock, design, bench, coverage and mutants; the RTL reset check; the flow through global placement; equivalence of the placed netlist with the RTL; the early sign-off; the floorplan check; the scan shift simulation |
+| `make ci` | The test command, run by `.ci/run`: lock, design, bench, coverage and mutants, and the RTL reset check, for both releases; the flow through global placement; equivalence of the placed netlist with the RTL; the early sign-off; the floorplan check; the scan shift simulation |
 | `make finish` | Synthesis to GDS in `build/flow`, with the final extraction and timing report |
 | `make views` | Hand-off views in `build/flow/views`: LEF, timing models by mode and corner, interface constraints, netlist, SPEF, clock reports |
 | `make views-commit` | Copies the release's LEF, timing models and interface constraints into `views/` |
-| `make signoff` | Synthesis to GDS and views, then the sign-off and the project's own checks: scan shift, reset, clock insertion and skew, Gray buses, models against the block, Vt mix, floorplan. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | For release 1.0 and then release 1.1: synthesis to GDS and views, then the sign-off and the project's own checks on that layout: scan shift, reset, clock insertion and skew, Gray buses, models against the block, Vt mix, floorplan. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make path-report` | Worst paths by group at SS and FF, in `build/flow/path_report.txt` |
 | `make picture` | The layout picture, `doc/figures/layout.png` |
+| `make ECO=1 finish`, `views`, `views-commit`, `picture` | The same for release 1.1 in `build/eco`: the patches of `eco/` applied to a copy, its synthesis, release 1.0's layout as above, the ECO and its repair; views into `views/1.1/`, picture `doc/figures/layout_1.1.png` |
 | `make model` | The two Murphi models of the context store (outside CI) |
 
 The block is flat, so the flat timing script that a hierarchy needs does not
@@ -141,10 +188,11 @@ apply.
 | `model/` | Bit-true reference model |
 | `formal/` | Murphi models of the context store |
 | `constraints/` | SDC by mode |
-| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, extraction, ECO and views |
+| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, extraction, views, and release 1.1's ECO (`eco_*.tcl`) |
+| `eco/` | Release 1.1's RTL and bench patches, its design description and its make rules |
 | `scripts/` | The project's own checks and reports, the layout picture, the interface constraints and the trig table generator |
-| `signoff/` | Sign-off configuration, locked limits |
-| `views/` | The release's abstract, timing models and interface constraints, generated by `make views-commit` |
+| `signoff/` | Sign-off configuration of each release, locked limits |
+| `views/` | Release 1.0's abstract, timing models and interface constraints, generated by `make views-commit`, and release 1.1's in `views/1.1/` |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Runs table and run records |
 | `tools/` | Tool include, synthesis script, equivalence job, tool notes |
