@@ -162,6 +162,13 @@ each followed by about a minute of extraction and timing, at 8 threads. The
 release 1.1 layout and its views were built in about 7 minutes, synthesis of
 the patched copy included.
 
+The views of release 1.1 (``views/1.1``) were written from the ECO layout,
+and the rebuilt check found them equal to those committed. The abstract
+equals release 1.0's in its size and in all 268 pins, and only its routing
+obstructions differ. The interface constraints differ only in the core
+clock's insertion (0.3 ps higher at SS, 0.2 ps at FF), and the models are
+within 0.29 ps of the block over the 60 rows of the model check.
+
 The layout picture marks the ECO's cells (``doc/figures/layout_1.1.png``).
 Most sit between the context manager and the LMS update, where the copies
 of the equalizer and carrier fields meet their loads. The duplicated gates
