@@ -145,8 +145,10 @@ Coverage, branches            95.0%                95.6%
 
 The frozen check compared the final layout with release 1.0's: 286 cells
 added, none removed, resized or moved, and 593 nets rerouted, against the
-ECO's goals of at most 350 cells and 1,200 nets set before the first ECO
-run. The added cells by kind:
+ECO's goals of at most 350 cells and 1,200 nets. We set those from the
+design of the ECO before its first sign-off run, but after the edit script's
+development runs had counted 286 to 289 cells, so the cell goal is not an
+estimate made blind. The added cells by kind:
 
 .. code-block:: text
 

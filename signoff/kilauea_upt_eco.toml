@@ -22,11 +22,12 @@ except = ["u_context/u_registers/burst_*"]
 reason = "netlist, logic and base_layers change with the new registers and their wiring, and the copy registers join existing clock leaves"
 
 # ECO TARGETS
-# Estimated before the first ECO run: 54 copy registers with a select and a reset gate each,
-# four shared buffers and inverters, about 100 gates duplicated where the written fields also
-# feed the context manager, and up to 40 repair buffers, so about 310 cells. The nets are the
-# 54 written fields' and about 500 others whose pins move, the new nets of those cells, the
-# clock leaves that take the copies and the scan links, so about 1,000.
+# Set from the design of the ECO before its first sign-off run, after the edit script's
+# development runs had counted 286 to 289 cells: 54 copy registers with a select and a reset
+# gate each, four shared buffers and inverters, about 100 gates duplicated where the written
+# fields also feed the context manager, and up to 40 repair buffers, so about 310 cells. The
+# nets are the 54 written fields' and about 500 others whose pins move, the new nets of those
+# cells, the clock leaves that take the copies and the scan links, so about 1,000.
 [[goal]]
 figure = "cells_moved"
 max = 0

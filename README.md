@@ -75,8 +75,8 @@ typical-only views and are estimates.
 | Mutants caught, all modules and control | >= 85%, >= 70% | 100%, 100% | 100%, 100% |
 | Timing models against the routed block (model check) | 2 ps or 2% | 0.29 ps worst of 60 | 0.29 ps worst of 60 |
 | ECO: start cells moved (release 1.1's own goal) | 0 | 0 | n/a |
-| ECO: cells added (own goal, estimated before the first ECO run) | <= 350 | 286 | n/a |
-| ECO: nets rerouted (own goal, estimated before the first ECO run) | <= 1,200 | 593 | n/a |
+| ECO: cells added (own goal, set before the first sign-off of the ECO) | <= 350 | 286 | n/a |
+| ECO: nets rerouted (own goal, set before the first sign-off of the ECO) | <= 1,200 | 593 | n/a |
 
 ## What is closed and what is open
 
