@@ -4,7 +4,7 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-function-eco ci-reset ci-reset-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_STEPS := ci-function ci-function-eco ci-context-eco ci-reset ci-reset-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
 # The layout runs in a folder of its own, so that CI leaves the working flow alone.
@@ -28,6 +28,9 @@ ci-function:
 ci-function-eco:
 	$(CI_MAKE) eco-src ECO=1
 	signoff run signoff/kilauea_upt_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco -j 4
+
+ci-context-eco:
+	$(CI_MAKE) context-bench ECO=1
 
 ci-reset:
 	$(CI_MAKE) reset-check-rtl

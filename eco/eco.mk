@@ -50,3 +50,12 @@ $(R)/eco_1_edit.odb: $(R)/eco_1_edit.inputs
 $(R)/6_final.odb: $(R)/6_final.inputs
 	$(call stage,eco_repair,6_final)
 	$(call extraction,6_final)
+
+# CONTEXT UNIT BENCH
+# The copy's reset values cannot be seen at the ports, so the top-level bench would pass a
+# wrong one. The context manager's own bench checks them, on the patched copy.
+.PHONY: context-bench
+context-bench: $(ECO_SRC)/patched
+	@cd $(ECO_SRC) && $(POPPY) sim -f tests/unit/context/files.f --top tb --seed 1 > context_bench.log 2>&1; \
+	  status=$$?; tail -2 context_bench.log; \
+	  test $$status -eq 0 && grep -q "^CONTEXT BENCH PASS" context_bench.log

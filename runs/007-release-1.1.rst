@@ -204,8 +204,11 @@ Not checked
 -----------
 
 * The copy's reset values are not visible at the ports, so the top-level
-  bench would pass a wrong one. The context unit bench checks them, and it
-  runs outside make, CI and the sign-off.
+  bench would pass a wrong one. The context unit bench checks them. After
+  this run it became a make target (``make ECO=1 context-bench``) and a CI
+  step, and it failed with one miss on a copy of ``burst_mu_shift`` reset
+  to 8 instead of 9, and passed again on the patched copy. The sign-off does
+  not run it.
 * Only one drawn mutant fell in the new logic (the load condition of one
   copy, caught by ``config_edges``).
 * The ECO's repair step found nothing to repair, so its repair path has not

@@ -130,10 +130,11 @@ Open, and known weaknesses:
 Release 1.1 adds these (run 007):
 
 - The copy's reset values cannot be seen at the ports, so the top-level
-  bench would pass a wrong one. Only the context unit bench checks them, and
-  the unit benches run outside make, CI and the sign-off. The context unit
-  bench had not compiled since commit 481d7e9 on release 1.0's RTL, and
-  release 1.1's bench patch mends it.
+  bench would pass a wrong one. The context unit bench checks them
+  (`make ECO=1 context-bench`, in CI, seen to fail on a copy reset to 8
+  instead of 9), but not the sign-off. The other unit benches run outside
+  make and CI. The context unit bench had not compiled since commit 481d7e9
+  on release 1.0's RTL, and release 1.1's bench patch mends it.
 - In the `config_edges` run the bursts at one write position share an ONU,
   so only each ONU's last context is read back directly and the earlier ones
   are checked through the next preload. A write during a dropped grant is
@@ -165,7 +166,7 @@ OpenSTA, Verilator, Yosys and KLayout, and the ASAP7 kit and flow scripts at
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: lock, design, bench, coverage and mutants, and the RTL reset check, for both releases; the flow through global placement; equivalence of the placed netlist with the RTL; the early sign-off; the floorplan check; the scan shift simulation |
+| `make ci` | The test command, run by `.ci/run`: lock, design, bench, coverage and mutants, and the RTL reset check, for both releases; release 1.1's context unit bench; the flow through global placement; equivalence of the placed netlist with the RTL; the early sign-off; the floorplan check; the scan shift simulation |
 | `make finish` | Synthesis to GDS in `build/flow`, with the final extraction and timing report |
 | `make views` | Hand-off views in `build/flow/views`: LEF, timing models by mode and corner, interface constraints, netlist, SPEF, clock reports |
 | `make views-commit` | Copies the release's LEF, timing models and interface constraints into `views/` |
