@@ -49,7 +49,8 @@ register: the copies pair by name. The frozen check held ports, pins, pin
 order, outline, placement and the clock tree of release 1.0, the 54 copies
 allowed as new clock sinks. CI (``.ci/run`` in a fresh clone of the same
 commit with an empty home folder) passed 9 of 9 steps in 22 minutes, while
-this run was going.
+this run was going. With the context unit bench added as a tenth step, it
+passed 10 of 10 on commit 09b2791 in 23 minutes.
 
 Release 1.0's figures in this run equal run 006's (setup +36.7 ps, hold
 +8.5 ps, IR drop 0.65%, 49.5 mW, 72,233 placed cells).
