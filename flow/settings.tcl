@@ -5,11 +5,20 @@ set netlist_file $::env(FLOW_NETLIST)
 set sdc_file     $::env(FLOW_SDC)
 set design_top   kilauea_upt
 
+# THRESHOLD FLAVOURS
+# Release 1.2 swaps cells with slack to RVT, so its sessions read the RVT views in full and
+# lift the ban below. Releases 1.0 and 1.1 read L and SL only.
+set vt_flavours [expr {[info exists ::env(FLOW_VT_FLAVOURS)] ? $::env(FLOW_VT_FLAVOURS) : {L SL}}]
+set rvt_cells [expr {"R" in $vt_flavours}]
+
 # KIT VIEWS
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+if {$rvt_cells} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram7_256x32.lef]
@@ -27,13 +36,20 @@ foreach corner {ss ff tt} {
     [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_{LVT,SLVT}_${kit_corner}_nldm_220123.lib] \
     [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz] \
     $macro_libs]
-}
+  if {$rvt_cells} {
+    lappend corner_libs($corner) \
+      {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_${kit_corner}_nldm_2*.lib.gz] \
+      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
+  }
 set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
 
 # CELLS KEPT OUT
 # DFFHQx4 and DFFLQx4 have no scan twin. The hold buffers HB*xp67 are freed again after the
 # kit's ban on fractional drives, because hold repair into the SRAMs needs small delay cells.
 set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+if {$rvt_cells} {
+  set dont_use_cells [lrange $dont_use_cells 1 end]
+}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set fill_cells {}
 foreach flavour {L SL} {
