@@ -27,8 +27,8 @@ set macro_libs [list \
   $platform_dir/lib/NLDM/fakeram7_256x32.lib]
 
 # LIBRARIES BY CORNER
-# Only the buffer library of RVT is read: the SDC's port driver is BUFx4_ASAP7_75t_R.
-# Its cells are barred from the layout below.
+# Releases 1.0 and 1.1 read only the buffer library of RVT: the SDC's port driver is
+# BUFx4_ASAP7_75t_R. Its cells are barred from the layout below.
 foreach corner {ss ff tt} {
   set kit_corner [string toupper $corner]
   set corner_libs($corner) [concat \
@@ -41,6 +41,7 @@ foreach corner {ss ff tt} {
       {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_${kit_corner}_nldm_2*.lib.gz] \
       $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
   }
+}
 set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {ss ff}}]
 
 # CELLS KEPT OUT
