@@ -1,13 +1,23 @@
-# RELEASE 1.1
-# With ECO set, make works on the release 1.1 layout: an ECO on release 1.0's routed database,
-# built in build/eco from the patches in eco/. Release 1.0 itself is built as before.
+# RELEASES 1.1 AND 1.2
+# With ECO set, make works on a later release's layout. ECO=1 (or 1.1) is release 1.1, an ECO on
+# release 1.0's routed database built in build/eco from the patches in eco/. ECO=1.2 is release
+# 1.2, an ECO on release 1.1's routed database built in build/eco12 from the patches in eco/1.2/
+# applied after release 1.1's. Each earlier release is built as before.
 ECO ?=
-ifneq ($(ECO),)
+FLOW_VT_FLAVOURS := L SL
+ifeq ($(ECO),1.2)
+FLOW_RESULTS := build/eco12/flow
+DESIGN_JSON  := eco/1.2/design.json
+SYNTH_DIR    := build/eco12/synth
+VIEWS_DIR    := views/1.2
+FLOW_VT_FLAVOURS := L SL R
+else ifneq ($(ECO),)
 FLOW_RESULTS := build/eco/flow
 DESIGN_JSON  := eco/design.json
 SYNTH_DIR    := build/eco/synth
 VIEWS_DIR    := views/1.1
 endif
+export FLOW_VT_FLAVOURS
 
 FLOW_RESULTS ?= build/flow
 VIEWS_DIR    ?= views
@@ -105,6 +115,8 @@ $(R)/5_route.odb: $(R)/5_route.inputs
 $(R)/6_final.odb: $(R)/6_final.inputs
 	$(call stage,finish,6_final)
 	$(call extraction,6_final)
+else ifeq ($(ECO),1.2)
+include eco/1.2/eco.mk
 else
 include eco/eco.mk
 endif
@@ -198,10 +210,11 @@ path-report: $(R)/6_final.odb
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
-# Release 1.1's picture marks the cells that its ECO added to release 1.0's layout.
+# A later release's picture marks the cells that its ECO added to the release before.
+RELEASE := $(if $(ECO),$(if $(filter 1.2,$(ECO)),1.2,1.1),1.0)
 LAYOUT_DEF ?= $(R)/6_final.def
-LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_1.1).png
-LAYOUT_START_DEF ?= $(if $(ECO),build/flow/6_final.def)
+LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_$(RELEASE)).png
+LAYOUT_START_DEF ?= $(if $(ECO),$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow)/6_final.def)
 picture:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) $(PYTHON_EXE) scripts/layout_picture.py
 

@@ -7,12 +7,15 @@ set eco_setup_margin 5.0
 set eco_hold_margin  4.0
 
 # ECO DATABASE AND ITS PARASITICS
+# Release 1.2 repairs into a stage of its own ahead of its last one.
+set repair_from [expr {[info exists ::env(ECO_REPAIR_FROM)] ? $::env(ECO_REPAIR_FROM) : "eco_1_edit"}]
+set repair_to   [expr {[info exists ::env(ECO_REPAIR_TO)] ? $::env(ECO_REPAIR_TO) : "6_final"}]
 set ::clock_tree_built 1
-load_stage eco_1_edit
+load_stage $repair_from
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 foreach corner $flow_corners {
-  read_spef -corner $corner $results_dir/eco_1_edit.$corner.spef
+  read_spef -corner $corner $results_dir/$repair_from.$corner.spef
 }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -77,5 +80,5 @@ check_placement -verbose
 check_supplies
 
 report_eco_counts
-save_stage 6_final
-write_verilog $results_dir/6_final.v
+save_stage $repair_to
+write_verilog $results_dir/$repair_to.v

@@ -22,6 +22,11 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
+  if {"R" in [setting FLOW_VT_FLAVOURS {L SL}]} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,SEQ}_RVT_${corner}_nldm_2*.lib*] {
+      read_liberty -corner $corner $lib
+    }
+  }
   read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
 }

@@ -70,6 +70,7 @@ config.lef_files = [
         "asap7_tech_1x_201209.lef",
         "asap7sc7p5t_28_L_1x_220121a.lef",
         "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef",
         "fakeram_256x128.lef",
         "fakeram7_256x32.lef",
     )

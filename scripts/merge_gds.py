@@ -6,6 +6,7 @@ import klayout.db as db
 
 def_file, gds_file = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
+flavours = os.environ.get("FLOW_VT_FLAVOURS", "L SL").split()
 
 # LAYOUT FROM DEF
 technology = db.Technology()
@@ -14,11 +15,9 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = [
     os.path.join(platform, "lef", name)
     for name in (
-        "asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef",
-        "fakeram7_256x32.lef",
+        ["asap7_tech_1x_201209.lef"]
+        + [f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in flavours]
+        + ["fakeram_256x128.lef", "fakeram7_256x32.lef"]
     )
 ]
 layout = db.Layout()
@@ -29,6 +28,8 @@ top = layout.top_cell()
 # The cells read from LEF are emptied and filled again from the kit's GDS. The SRAMs have no
 # GDS and stay as their LEF abstracts, which the checks treat as black boxes.
 cell_gds = sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_[LS]*_220121a.gds")))
+if "R" in flavours:
+    cell_gds.append(os.path.join(platform, "gds", "asap7sc7p5t_28_R_220121a.gds"))
 library_cells = set()
 for path in cell_gds:
     library = db.Layout()

@@ -1,4 +1,5 @@
 import argparse
+import os
 import pathlib
 import re
 import sys
@@ -10,7 +11,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--kit", type=pathlib.Path, default=KIT)
-    parser.add_argument("--flavours", nargs="+", default=["L", "SL"])
+    parser.add_argument("--flavours", nargs="+", default=os.environ.get("FLOW_VT_FLAVOURS", "L SL").split())
     parser.add_argument("--clock-to-output", default="0.01", help="flop output delay in ns")
     arguments = parser.parse_args()
 
