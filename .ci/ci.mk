@@ -4,7 +4,10 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_STEPS := ci-function ci-function-eco ci-context-eco ci-reset ci-reset-eco ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_FIRST_STEPS := ci-bench-copy-1.2
+CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2
+CI_LAST_STEPS := ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
 # The layout runs in a folder of its own, so that CI leaves the working flow alone.
@@ -12,9 +15,24 @@ CI_FLOW := $(CI_DIR)/flow
 
 .PHONY: ci $(CI_STEPS)
 
+# The three releases' function steps run side by side, each with its own log, once the patched
+# copies are built.
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_FIRST_STEPS); do \
+	  echo "== $$step"; \
+	  if $(CI_MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(CI_PARALLEL_STEPS); do \
+	  rm -f $(CI_DIR)/$$step.status; \
+	  { $(CI_MAKE) $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; } & \
+	done; \
+	wait; \
+	for step in $(CI_PARALLEL_STEPS); do \
+	  echo "== $$step"; cat $(CI_DIR)/$$step.log; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	for step in $(CI_LAST_STEPS); do \
 	  echo "== $$step"; \
 	  if $(CI_MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
@@ -29,6 +47,15 @@ ci-function-eco:
 	$(CI_MAKE) eco-src ECO=1
 	signoff run signoff/kilauea_upt_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco -j 4
 
+# Release 1.2's copy is built after release 1.1's, and make fails where its testbench, model
+# or vectors differ from release 1.1's copy.
+ci-bench-copy-1.2:
+	$(CI_MAKE) eco-src ECO=1.2
+	$(CI_MAKE) bench-copy-check ECO=1.2
+
+ci-function-1.2:
+	signoff run signoff/kilauea_upt_1.2.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.2 -j 4
+
 ci-context-eco:
 	$(CI_MAKE) context-bench ECO=1
 
@@ -37,6 +64,9 @@ ci-reset:
 
 ci-reset-eco:
 	$(CI_MAKE) reset-check-rtl ECO=1
+
+ci-reset-1.2:
+	$(CI_MAKE) reset-check-rtl ECO=1.2
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)

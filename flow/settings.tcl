@@ -53,7 +53,7 @@ if {$rvt_cells} {
 }
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour [expr {$rvt_cells ? {L SL R} : {L SL}}] {
   foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${fill}_ASAP7_75t_$flavour
   }

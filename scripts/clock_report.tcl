@@ -110,6 +110,42 @@ foreach clock [lsort [array names sinks]] {
   puts $line
   puts $handoff [format "%s\t%s\t%.1f\t%.1f\t%.1f" $clock $corner $minimum $maximum $mean]
 }
+
+# SRAM CLOCK PINS
+# Each macro's arrival and slew, and the clock gate ahead of its buffer where there is one.
+puts $report ""
+set line [format "%-14s %-6s %9s %9s %8s  %s" "SRAM" corner "min ps" "max ps" "slew ps" "clock gate"]
+puts $report $line
+puts $line
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  set gate -
+  set net [[$inst findITerm clk] getNet]
+  for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate "[string map {\\ {}} [$driver getName]] ([[$driver getMaster] getName])"
+      break
+    }
+    set input [$driver findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  set line [format "%-14s %-6s %9.1f %9.1f %8.1f  %s" [string map {\\ {}} [$inst getName]] $corner \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $gate]
+  puts $report $line
+  puts $line
+}
 close $report
 close $handoff
 

@@ -1,16 +1,17 @@
 # SIGN-OFF
 # A clean checkout builds release 1.0 to GDS and its views, then release 1.1 as an ECO on that
-# layout. The sign-off command and the project's own checks run on each layout in turn. Every
-# step runs even after a failure, and the last line counts them.
+# layout and release 1.2 as an ECO on release 1.1's. The sign-off command and the project's own
+# checks run on each layout in turn. Every step runs even after a failure, and the last line
+# counts them. Each release is release:ECO:results.
 SIGNOFF_STEPS := signoff-run scan-check reset-check clock-report gray-report check-views vt-mix check-floorplan
-SIGNOFF_RELEASES := 1.0:build/flow 1.1:build/eco/flow
+SIGNOFF_RELEASES := 1.0::build/flow 1.1:1:build/eco/flow 1.2:1.2:build/eco12/flow
 
 .PHONY: signoff signoff-run gray-report model
 
 signoff:
 	@passed=0; failed=0; \
 	for release in $(SIGNOFF_RELEASES); do \
-	  results=$${release#*:}; eco=$$([ $$results = build/flow ] || echo 1); \
+	  results=$${release##*:}; eco=$$(echo $$release | cut -d: -f2); \
 	  echo "== release $${release%%:*}: layout and views"; \
 	  if ! $(MAKE) --no-print-directory finish views ECO=$$eco; then \
 	    failed=$$((failed + 1)); echo "== release $${release%%:*}: build failed"; continue; \
@@ -30,7 +31,7 @@ signoff:
 # A release is signed off with SIGNOFF_FLAGS=--release, which applies the release bars.
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),_eco).toml
+SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),$(if $(filter 1.2,$(ECO)),_1.2,_eco)).toml
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8
