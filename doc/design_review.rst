@@ -300,3 +300,95 @@ these rows pass on release 1.1's RTL and fail on release 1.0's (run 007).
        and rewired cells are repaired.
      - ``frozen`` check of the release 1.1 sign-off (run 007): no cell
        moved, removed or resized.
+
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power on release 1.1's routed layout. It gates the clock
+of each SRAM macro with the macro's chip enable (specification, Clock gates)
+and swaps LVT cells that have slack to the RVT cell of the same footprint in
+place. The request for it was reviewed before it was written, under the same
+rule of a shown failing case for each fault. Rows P1 to P5 are that review.
+The design follows the corrected request, so no second reviewer was used. The
+checks named in these rows run in the sign-off of release 1.2 (run 008).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A release 1.2 patch placed beside release 1.1's in ``eco/``. Release
+       1.1's copy is built from every ``eco/*.patch``, so the new patch
+       would have gone into release 1.1's build as well, and release 1.1
+       could no longer be rebuilt as it was signed off.
+     - serious
+     - Release 1.2's patch has its own folder, ``eco/1.2/``, and is applied
+       after release 1.1's two patches (``eco/rtl.patch``,
+       ``eco/bench.patch``) to a copy of its own in ``build/eco12/src``.
+       Release 1.1's copy takes exactly its two patches.
+     - ``make signoff`` rebuilding releases 1.0 and 1.1 with run 007's
+       figures (run 008)
+   * - P2
+     - The ECO bench runs on a patched copy whose vectors the copy's own
+       generator writes from the copy's model. The lock on ``tb/``,
+       ``tests/cases/``, ``model/`` and ``eco/bench.patch`` covers only the
+       checked-in files, so a release 1.2 patch that touched the bench or
+       the model would change the checks and their expected vectors
+       together, and the bench would still pass.
+     - serious
+     - Make compares the ``tb/`` and ``model/`` folders and the generated
+       vectors of release 1.2's copy with those of release 1.1's copy, and
+       fails on any difference.
+     - The copy comparison in make, at every build of release 1.2's copy.
+       A patch that touches ``tb/`` makes it fail.
+   * - P3
+     - The flow read the LVT and SLVT LEF and Liberty only (RVT for the
+       buffers alone), barred ``*_ASAP7_75t_R`` and merged only the L and SL
+       layouts into the GDS. A cell swapped to RVT would stop the GDS merge
+       and drop out of the views and of our own timing scripts, where a
+       cell without Liberty cuts every path through it, and no check would
+       fail.
+     - serious
+     - Release 1.2's sessions, GDS merge, views and timing scripts read the
+       RVT LEF, GDS and Liberty, and the ban on RVT cells is lifted for
+       release 1.2 only. Releases 1.0 and 1.1 read L and SL as before. The
+       swap stage fails if a swapped cell has no Liberty.
+     - The swap stage's Liberty check. GDS merge, ``check-views``,
+       ``gray-report`` and the sign-off's timing checks on release 1.2's
+       layout (run 008).
+   * - P4
+     - An ICGx1 driving the 25 fF macro clock pin directly takes about
+       141 ps with a 290 ps slew at SS, beyond the 227 ps at which the
+       memory clock tables end. A gate added in series would also push the
+       SRAM clock pins, already the latest core sinks (215 to 254 ps at SS
+       against 194.7 to 254.5 ps for the whole tree), past the skew target,
+       and their input hold checks (50 ps in the memory Liberty) would move
+       with the arrival.
+     - serious
+     - Each gate is sized for its load and takes the place of the macro's
+       own clock buffer (``sram_clkbuf_1`` to ``sram_clkbuf_6``) on the same
+       tree net, whose route is kept. Its size and flavour are chosen so
+       that the macro's clock and the other sinks of that net stay within a
+       few picoseconds of release 1.1's. Gates fed one tree level higher,
+       which the request also allowed, moved up to 876 other sinks by more
+       than 5 ps in trial runs, and the larger gates, with nearly three
+       times the clock pin load, moved 600.
+     - ``clock-report``, arrival and slew at each macro clock pin at SS and
+       FF. The sign-off's clock and timing checks (run 008).
+   * - P5
+     - A gate enabled by the command register alone. The command register
+       can hold a command issued before a core reset, so an edge would
+       reach the macro in the reset cycles, which the macro port's
+       ``ce_q && !reset`` exists to prevent (row S2).
+     - serious
+     - The gate's enable is the macro's ``ce`` itself, reset term included.
+       The assertions ``macro_edge_on_access`` and ``macro_no_edge_idle``
+       check that a macro's clock rises on every cycle with ``ce`` high and
+       on no other, reset cycles included.
+     - ``core_reset`` run, with both assertions on each of the six macros

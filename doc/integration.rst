@@ -205,6 +205,14 @@ with ``scan_en`` and ``test_mode`` at 1. In test mode the clock gates are open.
 Every register resets through its D input, which the scan enable overrides
 during shift, so the resets need no path around their synchronizers.
 
+In release 1.2 ``test_mode`` also holds the clock gates of the six SRAM
+macros open. During shift the macros see every edge and take random reads and
+writes, as in releases 1.0 and 1.1, so their contents are undefined after a
+scan test and the contexts are rebuilt after the chip reset that follows it.
+The macros' clock energy in shift is about 1.6 mW at 100 MHz (1.345 pJ per
+edge, two edges per cycle, six macros). The tester needs nothing new for
+release 1.2.
+
 =========  ==============  ===========  ==========
 Chains     Clock           Flip-flops   Output
 =========  ==============  ===========  ==========

@@ -382,6 +382,23 @@ word per 2 ns, and a gated reader would let a 16-word buffer overflow after
 about 16 ns of idle time. The gates are the integrated clock gates of the kit,
 with the test enable driven by ``test_mode``.
 
+From release 1.2 each SRAM macro has a gate of its own (``u_cg_ctx0`` to
+``u_cg_ctx3``, ``u_cg_err``, ``u_cg_slip``), enabled by the macro's chip
+enable ``ce``, so a macro sees a clock edge only in the cycles in which it is
+read or written. ``ce`` is the command register ANDed with the inverted core
+reset. Both terms are registers, so the enable check is a full-cycle path.
+The rule for gate enables is:
+
+* A gate in front of registers ORs its enable with the core reset, so that
+  the registers see the reset edges.
+* A gate in front of a macro takes the macro's ``ce`` alone, with no OR. A
+  macro has no reset and must see no edge in a reset cycle.
+
+Each macro gate stands in place of the macro's own clock buffer beside its
+pin, on the same tree net, and is sized so that the macro's clock arrives
+where it did without the gate. Releases 1.0 and 1.1 clock the macros
+ungated.
+
 Elastic buffer
 --------------
 
@@ -738,7 +755,12 @@ the two kit stages of each reset synchronizer, which need an asynchronous set
 and clear that the scan flip-flops lack. Every other register resets through
 its D input, which the scan enable overrides during shift, so the reset needs
 no path around the synchronizer in test mode. The clock gates are held open
-by ``test_mode``.
+by ``test_mode``, the macro gates included. Held closed, the macro gates would
+leave the macro clock pins unclocked in the timing of the shift mode, and the
+setup and hold checks at the macro inputs would be lost. The macros hold no
+scan cells, and the reads and writes that shift makes in them only leave their
+contents undefined, as in releases 1.0 and 1.1. The chip is reset and the
+contexts are rebuilt after a scan test.
 
 =================================  ==========  ================  ==============================
 Domain                             Chains      Flip-flops each   Note

@@ -209,6 +209,10 @@ whatever macro it wants. The macro chip enable is the command register ANDed
 with the inverted core reset. A command registered in the cycle before a core
 reset therefore never reaches its macro in the reset cycles.
 
+From release 1.2 each macro's clock passes a clock gate at the top level that
+this chip enable opens, so a macro is clocked only in the cycles in which it is
+accessed, and never in a reset cycle.
+
 An indirect command is issued at edge ``k``, reaches the macro at ``k + 1``,
 and read data is taken into SRAM_RDATA at ``k + 2``, when busy falls and done
 rises. Writes to SRAM_SELECT, SRAM_WDATA or SRAM_COMMAND while busy end in
