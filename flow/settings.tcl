@@ -38,7 +38,7 @@ foreach corner {ss ff tt} {
     $macro_libs]
   if {$rvt_cells} {
     lappend corner_libs($corner) \
-      {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_${kit_corner}_nldm_2*.lib.gz] \
+      {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_${kit_corner}_nldm_211120.lib.gz] \
       $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
   }
 }

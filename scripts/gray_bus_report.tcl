@@ -23,7 +23,7 @@ foreach corner {SS FF} {
   }
   read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_2*.lib*]
   if {"R" in [setting FLOW_VT_FLAVOURS {L SL}]} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE,SEQ}_RVT_${corner}_nldm_2*.lib*] {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,OA,SIMPLE}_RVT_${corner}_nldm_211120.lib.gz $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib] {
       read_liberty -corner $corner $lib
     }
   }
