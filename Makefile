@@ -64,11 +64,12 @@ $(R)/%.inputs: FORCE
 $(R)/views.inputs: $(COMMON) flow/views.tcl $(R)/6_final.odb
 
 # STAGES
+# A stage is run as stage,log name and, where a script takes them, environment settings.
 define stage
 	@mkdir -p $(R)/logs
 	@echo "$(1): started $$(date +%T)"
 	@start=$$(date +%s); \
-	if $(PNR) -exit flow/$(1).tcl > $(R)/logs/$(2).log 2>&1; then \
+	if $(3) $(PNR) -exit flow/$(1).tcl > $(R)/logs/$(2).log 2>&1; then \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	else \
 	  tail -25 $(R)/logs/$(2).log; echo "$(1): failed, see $(R)/logs/$(2).log"; exit 1; \

@@ -8,6 +8,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set vt_setup_margin 50.0
 set vt_hold_margin  10.0
 
+# The ECO's ceiling on resized cells, set before its first run, bounds the swap. Cells go in by
+# leakage saved per picosecond of added delay, so those left out save least.
+set vt_swap_limit 50000
+
 # FROM-STAGE AND ITS PARASITICS
 set from [expr {[info exists ::env(ECO_VT_FROM)] ? $::env(ECO_VT_FROM) : "eco_2_repair"}]
 set ::clock_tree_built 1
@@ -309,9 +313,13 @@ set batch_size 2500
 set round 0
 for {set first 0} {$first < [llength $order]} {incr first $batch_size} {
   incr round
+  set room [expr {$vt_swap_limit - [dict size $swapped]}]
+  if {$room <= 0} {
+    break
+  }
   set taken {}
   foreach inst [lrange $order $first [expr {$first + $batch_size - 1}]] {
-    if {[lindex [cell_slack $inst] 0] - [dict get $cost $inst] >= $vt_setup_margin} {
+    if {[llength $taken] < $room && [lindex [cell_slack $inst] 0] - [dict get $cost $inst] >= $vt_setup_margin} {
       lappend taken $inst
     }
   }
@@ -355,6 +363,7 @@ set lines [list \
   [format "%-28s %10s" "Margin, setup at SS" [format "%.1f ps" $vt_setup_margin]] \
   [format "%-28s %10s" "Margin, hold at FF" [format "%.1f ps" $vt_hold_margin]] \
   [format "%-28s %10d" "Candidates" [llength $candidates]] \
+  [format "%-28s %10d" "Ceiling on swapped cells" $vt_swap_limit] \
   [format "%-28s %10d" "Taken back in the rounds" $reverted]]
 dict for {kind count} $kinds {
   lappend lines [format "%-28s %10d" "Swapped, $kind" $count]

@@ -66,13 +66,10 @@ $(R)/eco_1_edit.odb: $(R)/eco_1_edit.inputs
 	$(call stage,eco_macro_gates,eco_1_edit)
 	$(call extraction,eco_1_edit)
 
-$(R)/eco_2_repair.odb: export ECO_REPAIR_FROM := eco_1_edit
-$(R)/eco_2_repair.odb: export ECO_REPAIR_TO := eco_2_repair
 $(R)/eco_2_repair.odb: $(R)/eco_2_repair.inputs
-	$(call stage,eco_repair,eco_2_repair)
+	$(call stage,eco_repair,eco_2_repair,ECO_REPAIR_FROM=eco_1_edit ECO_REPAIR_TO=eco_2_repair)
 	$(call extraction,eco_2_repair)
 
-$(R)/6_final.odb: export ECO_VT_FROM := eco_2_repair
 $(R)/6_final.odb: $(R)/6_final.inputs
-	$(call stage,eco_vt_swap,6_final)
+	$(call stage,eco_vt_swap,6_final,ECO_VT_FROM=eco_2_repair)
 	$(call extraction,6_final)
