@@ -15,6 +15,22 @@ kilauea_upt,setup_slack_ns,0.036656
 kilauea_upt,synth_cells,62009
 kilauea_upt,timed_endpoints,45488
 kilauea_upt,wire_length_um,462693
+kilauea_upt-1.2,bench_symbols_per_cycle,1
+kilauea_upt-1.2,bench_traffic_end_ns,18115.5
+kilauea_upt-1.2,bench_traffic_start_ns,14228.4
+kilauea_upt-1.2,cell_area_um2,10566.6
+kilauea_upt-1.2,core_area_um2,30262.2
+kilauea_upt-1.2,die_area_um2,31814.9
+kilauea_upt-1.2,excepted_endpoints,732
+kilauea_upt-1.2,exceptions,24
+kilauea_upt-1.2,hold_slack_ns,0.011612
+kilauea_upt-1.2,max_delays_ns,11.8
+kilauea_upt-1.2,period_ns,1
+kilauea_upt-1.2,power_mw,32.3702
+kilauea_upt-1.2,setup_slack_ns,0.037742
+kilauea_upt-1.2,synth_cells,62932
+kilauea_upt-1.2,timed_endpoints,45716
+kilauea_upt-1.2,wire_length_um,465673
 kilauea_upt-eco,bench_symbols_per_cycle,1
 kilauea_upt-eco,bench_traffic_end_ns,18115.5
 kilauea_upt-eco,bench_traffic_start_ns,14228.4
