@@ -34,14 +34,15 @@ $(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_SRC)/patched ;
 # BENCH COPY
 # Release 1.2 runs release 1.1's bench, so that the power of the two compares. Its patches may
 # change the RTL and the unit benches only: the copy's testbench, reference model and vectors
-# must equal those of release 1.1's copy.
+# must equal those of release 1.1's copy. The bytecode that the vector generator leaves beside
+# the model carries each copy's own file dates, so it is left out.
 BENCH_COPY_PARTS := tb model tests/cases
 
 bench-copy-check:
 	$(MAKE) --no-print-directory ECO=1 eco-src
 	@status=0; \
 	for part in $(BENCH_COPY_PARTS); do \
-	  if diff -r -q $(ECO_BASE_SRC)/$$part $(ECO_SRC)/$$part; then \
+	  if diff -r -q --exclude=__pycache__ $(ECO_BASE_SRC)/$$part $(ECO_SRC)/$$part; then \
 	    echo "bench copy: $$part equals release 1.1's"; \
 	  else \
 	    echo "bench copy: $$part differs from release 1.1's"; status=1; \
