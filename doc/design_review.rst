@@ -375,10 +375,10 @@ checks named in these rows run in the sign-off of release 1.2 (run 008).
        own clock buffer (``sram_clkbuf_1`` to ``sram_clkbuf_6``) on the same
        tree net, whose route is kept. Its size and flavour are chosen so
        that the macro's clock and the other sinks of that net stay within a
-       few picoseconds of release 1.1's. Gates fed one tree level higher,
-       which the request also allowed, moved up to 876 other sinks by more
-       than 5 ps in trial runs, and the larger gates, with nearly three
-       times the clock pin load, moved 600.
+       few picoseconds of release 1.1's. In trial runs, gates fed one tree
+       level higher, which the request also allowed, moved about 1,550
+       other sinks by more than 2 ps, and the larger gates, with nearly
+       three times the clock pin load, moved 600 (run 008).
      - ``clock-report``, arrival and slew at each macro clock pin at SS and
        FF. The sign-off's clock and timing checks (run 008).
    * - P5

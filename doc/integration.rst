@@ -151,7 +151,8 @@ On the workload run of the testbench (sustained bursts near the shortest
 gap) the block takes 49.5 mW at SS: 39.9 mW in the macros, 2.1 mW in the
 clock tree, 5.1 mW in the other sequential cells and 2.5 mW in
 combinational logic. Leakage is 1.7 mW of the total. The macro figure rests on the typical-only SRAM views and is an estimate, and the activity
-comes from a zero-delay run, so glitch power is left out.
+comes from a zero-delay run, so glitch power is left out. Release 1.2 takes
+32.4 mW on the same run (Release 1.2, below).
 
 Configuration during traffic
 ============================
@@ -325,3 +326,36 @@ Chain      Clock           Flip-flops   Output
 8 to 11    lane clock      430          direct
 12         ``apb_clk``     95           inverted
 =========  ==============  ===========  ==========
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with a power recovery ECO. Each
+SRAM macro's clock passes a clock gate enabled by the macro's ``ce``, in the
+place of the macro's own clock buffer, and cells with slack were swapped in
+place to the RVT cell of the same footprint. For software nothing changes.
+The outline, the pins and their places, the supply pins, the port budgets
+and the scan chains are those of release 1.1. Its views are in
+``views/1.2``, written by ``make ECO=1.2 views`` into
+``build/eco12/flow/views`` and copied by ``make ECO=1.2 views-commit``. The
+figures below are from run 008.
+
+* On the workload run the block takes 32.4 mW at SS, against 49.6 mW in
+  release 1.1: 23.8 mW in the macros (23.0 mW of it the fixed figure for IR
+  analysis), 2.0 mW in the clock tree, 4.6 mW in the other sequential cells
+  and 2.0 mW in combinational logic. Leakage is 1.19 mW, of which 0.77 mW is
+  the macros'. The macro saving rests on typical-only memory views whose
+  clock energy does not depend on ``ce``, and is an estimate for a compiled
+  memory.
+* The static IR drop is 0.28% on VDD and on VSS.
+* The core clock reaches 9,261 sinks from 194.4 to 254.2 ps at SS (skew
+  59.8 ps) and from 111.0 to 146.2 ps at FF. Each macro's clock arrives
+  within 1.3 ps of release 1.1's at SS, with a slew of 35 to 48 ps.
+* The netlist and parasitics hold 49,988 RVT cells, so a flat timing run at
+  the top reads the kit's RVT Liberty as well as the LVT and SLVT.
+* The abstract equals release 1.1's in its size and in all 268 pins. Only
+  its routing obstructions differ. The timing models and interface
+  constraints differ in their delays.
+* In scan shift, test mode holds the macro gates open, as in Test above, and
+  the tester needs nothing new.
+
