@@ -112,4 +112,13 @@ reset-check-netlist: $(RESET_NETLIST) tests/scan/cell_models.py tests/reset/rese
 	@python3 tests/scan/cell_models.py $(RESET_DIR)/netlist/cells.v > /dev/null
 	$(call run_reset_check,netlist,$(RESET_DIR)/netlist/cells.v $(MACRO_MODELS) $(RESET_NETLIST),-nospecify,$(RESET_NETLIST))
 
+# UNIT BENCHES
+# A unit bench runs in the folder given, from its file list, and passes only with its exit code
+# 0 and its pass line in the log.
+define run_unit_bench
+	@cd $(1) && $(POPPY) sim -f $(2) --top tb --seed $(CHECK_SEED) > $(3) 2>&1; \
+	  status=$$?; tail -2 $(3); \
+	  test $$status -eq 0 && grep -q "^$(4)" $(3)
+endef
+
 .DEFAULT_GOAL := $(checks_including_goal)
