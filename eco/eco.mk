@@ -56,6 +56,4 @@ $(R)/6_final.odb: $(R)/6_final.inputs
 # wrong one. The context manager's own bench checks them, on the patched copy.
 .PHONY: context-bench
 context-bench: $(ECO_SRC)/patched
-	@cd $(ECO_SRC) && $(POPPY) sim -f tests/unit/context/files.f --top tb --seed 1 > context_bench.log 2>&1; \
-	  status=$$?; tail -2 context_bench.log; \
-	  test $$status -eq 0 && grep -q "^CONTEXT BENCH PASS" context_bench.log
+	$(call run_unit_bench,$(ECO_SRC),tests/unit/context/files.f,context_bench.log,CONTEXT BENCH PASS)
