@@ -98,3 +98,13 @@ Area is the standard-cell area without macros.
      - 0
      - 72,519
      - 10,565
+   * - 008 release 1.2, power ECO on release 1.1's layout, clean checkout, three releases with the release bars
+     - 106d10c
+     - GDS and views of three releases, SIGNOFF PASS (release) for each
+     - +37.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 72,521
+     - 10,567
