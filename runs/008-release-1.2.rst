@@ -56,8 +56,8 @@ configurations, and every own check on each layout.
 
 Releases 1.0 and 1.1 gave run 007's figures again (setup +36.7 ps both,
 hold +8.5 and +9.0 ps, 49.5 and 49.6 mW). Their final DEFs in this run were
-byte-identical to those that our working folder held from run 007's commit,
-and release 1.2's to the one that its ``--record`` run signed off. CI
+byte-identical to those of run 007's release run, and release 1.2's to the
+one that its ``--record`` run signed off. CI
 (``.ci/run`` in a fresh clone with an empty home folder) passed 13 of 13
 steps on commit 106d10c in 18 minutes, and on commit 789c81e, which moves the
 context bench's simulator command into the tool include, in 15 minutes.
