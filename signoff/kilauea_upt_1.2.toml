@@ -14,14 +14,15 @@ gds = "build/eco12/flow/6_final.gds"
 # FROZEN
 # The ECO starts from release 1.1's final layout as make builds it. The netlist and the logic
 # are left out because the change adds clock gates and a test-mode buffer, and the base layers
-# because the threshold swap changes the implant of the swapped cells in place. The gates, the
-# macros' own clock buffers that the gates now drive, and the macros' clock pins are the only
+# because the threshold swap changes the implant of the swapped cells in place. Each gate
+# replaces its macro's clock buffer on the same tree net, whose route is kept, and drives the
+# macro's clock net. The gates, the buffers they replace and the macros' clock pins are the only
 # changes to the clock tree.
 [frozen]
 start = "build/eco/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_cg_ctx*", "u_cg_err*", "u_cg_slip*", "sram_clkbuf_*", "u_ctx*/u_macro", "u_err/u_macro", "u_slip/u_macro"]
-reason = "netlist and logic change with the new gates, base_layers with the threshold swap; the macro clock gates drive the macros' own clock buffers, and their feeds are tree nets one level up"
+reason = "netlist and logic change with the new gates, base_layers with the threshold swap; the macro clock gates replace the macros' clock buffers on the same tree nets, whose routes are kept, and drive the macros' clock nets"
 
 # POWER TARGETS
 [[goal]]
