@@ -1,8 +1,10 @@
-# RELEASES 1.1 AND 1.2
+# LATER RELEASES
 # With ECO set, make works on a later release's layout. ECO=1 (or 1.1) is release 1.1, an ECO on
 # release 1.0's routed database built in build/eco from the patches in eco/. ECO=1.2 is release
 # 1.2, an ECO on release 1.1's routed database built in build/eco12 from the patches in eco/1.2/
-# applied after release 1.1's. Each earlier release is built as before.
+# applied after release 1.1's. ECO=1.3 is release 1.3, spare cells added to release 1.2's routed
+# database in build/eco13, with release 1.2's RTL and netlist. Each earlier release is built as
+# before.
 ECO ?=
 FLOW_VT_FLAVOURS := L SL
 ifeq ($(ECO),1.2)
@@ -10,6 +12,12 @@ FLOW_RESULTS := build/eco12/flow
 DESIGN_JSON  := eco/1.2/design.json
 SYNTH_DIR    := build/eco12/synth
 VIEWS_DIR    := views/1.2
+FLOW_VT_FLAVOURS := L SL R
+else ifeq ($(ECO),1.3)
+FLOW_RESULTS := build/eco13/flow
+DESIGN_JSON  := eco/1.2/design.json
+SYNTH_DIR    := build/eco12/synth
+VIEWS_DIR    := views/1.3
 FLOW_VT_FLAVOURS := L SL R
 else ifneq ($(ECO),)
 FLOW_RESULTS := build/eco/flow
@@ -118,6 +126,8 @@ $(R)/6_final.odb: $(R)/6_final.inputs
 	$(call extraction,6_final)
 else ifeq ($(ECO),1.2)
 include eco/1.2/eco.mk
+else ifeq ($(ECO),1.3)
+include eco/1.3/eco.mk
 else
 include eco/eco.mk
 endif
@@ -189,6 +199,18 @@ clock-report: $(R)/$(REPORT_STAGE).odb
 	done
 endif
 
+# SPARE CELLS
+# The spare report reads the layout and the cluster plan that the ECO wrote beside it. A report
+# that finds a fault is still written and printed.
+SPARE_STAGE ?= 6_final
+.PHONY: spare-report
+spare-report: $(R)/$(SPARE_STAGE).odb scripts/spare_report.tcl
+	@mkdir -p $(R)/logs
+	@rm -f $(R)/spare_report.txt
+	@SPARE_STAGE=$(SPARE_STAGE) $(PNR) -exit scripts/spare_report.tcl > $(R)/logs/spare_report.log 2>&1; status=$$?; \
+	  if [ -s $(R)/spare_report.txt ]; then cat $(R)/spare_report.txt; else tail -15 $(R)/logs/spare_report.log; status=1; fi; \
+	  exit $$status
+
 # Each timing model against the routed block: a few ports' arcs in the model and the same paths
 # timed on the block with its parasitics.
 check-views: views
@@ -212,12 +234,23 @@ vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
 # A later release's picture marks the cells that its ECO added to the release before.
-RELEASE := $(if $(ECO),$(if $(filter 1.2,$(ECO)),1.2,1.1),1.0)
+# Release 1.3's added cells are its spares.
+RELEASE := $(if $(ECO),$(if $(filter 1.2 1.3,$(ECO)),$(ECO),1.1),1.0)
 LAYOUT_DEF ?= $(R)/6_final.def
 LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_$(RELEASE)).png
-LAYOUT_START_DEF ?= $(if $(ECO),$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow)/6_final.def)
+LAYOUT_START_DEF ?= $(if $(ECO),$(if $(filter 1.3,$(ECO)),build/eco12/flow,$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow))/6_final.def)
+LAYOUT_ECO_LABEL ?= $(if $(filter 1.3,$(ECO)),spare cell,ECO cell)
 picture:
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) $(PYTHON_EXE) scripts/layout_picture.py
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) LAYOUT_ECO_LABEL="$(LAYOUT_ECO_LABEL)" \
+	  $(PYTHON_EXE) scripts/layout_picture.py
 
 clean-flow:
 	rm -rf $(R)
+
+# A study of what a spare costs a path: spare buffers put in series with gates at several
+# distances from their cluster, on a scratch copy of the session. Outside make signoff.
+.PHONY: spare-probe
+spare-probe: $(R)/6_final.odb
+	@mkdir -p $(R)/logs
+	FLOW_CORNERS=ss $(PNR) -exit scripts/spare_probe.tcl > $(R)/logs/spare_probe.log 2>&1 || { tail -15 $(R)/logs/spare_probe.log; exit 1; }
+	grep -E "^(endpoints|probe) " $(R)/logs/spare_probe.log | tee $(R)/spare_probe.txt | grep -q "^probe "

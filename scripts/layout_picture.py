@@ -9,6 +9,7 @@ def_file = os.environ["LAYOUT_DEF"]
 png_file = os.environ["LAYOUT_PNG"]
 platform = os.environ["PLATFORM_DIR"]
 start_def = os.environ.get("LAYOUT_START_DEF", "")
+eco_label = os.environ.get("LAYOUT_ECO_LABEL", "ECO cell")
 
 # ECO CELLS
 # With a start layout given, every cell that it does not hold is marked.
@@ -157,7 +158,7 @@ for name, master, box in sorted(macros):
     print(f"{name:22s} {master:16s} ({box.left * dbu:5.1f} {box.bottom * dbu:5.1f} "
           f"{box.right * dbu:5.1f} {box.top * dbu:5.1f})")
 if start_names is not None:
-    print(f"ECO cells: {len(eco_cells)} not in {start_def}, {area(eco_cells):.0f} um2")
+    print(f"{eco_label}s: {len(eco_cells)} not in {start_def}, {area(eco_cells):.0f} um2")
 
 # PICTURE LAYERS
 picture = db.Layout()
@@ -289,7 +290,7 @@ text("SRAM macro", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
 if start_names is not None:
     y -= 6.0
     swatch(eco_layer, legend_x, y)
-    text(f"ECO cell ({len(eco_cells)})", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
+    text(f"{eco_label} ({len(eco_cells)})", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
 y -= 8.0
 text(f"{cell_area:,.0f} um2 of standard cells", legend_x, y, 2.6)
 y -= 4.5

@@ -1,10 +1,12 @@
 # SIGN-OFF
-# A clean checkout builds release 1.0 to GDS and its views, then release 1.1 as an ECO on that
-# layout and release 1.2 as an ECO on release 1.1's. The sign-off command and the project's own
-# checks run on each layout in turn. Every step runs even after a failure, and the last line
-# counts them. Each release is release:ECO:results.
+# A clean checkout builds release 1.0 to GDS and its views, then releases 1.1, 1.2 and 1.3, each
+# as an ECO on the layout of the one before. The sign-off command and the project's own checks
+# run on each layout in turn, and the spare-cell report on each layout that holds spares. Every
+# step runs even after a failure, and the last line counts them. Each release is
+# release:ECO:results.
 SIGNOFF_STEPS := signoff-run scan-check reset-check clock-report gray-report check-views vt-mix check-floorplan
-SIGNOFF_RELEASES := 1.0::build/flow 1.1:1:build/eco/flow 1.2:1.2:build/eco12/flow
+SIGNOFF_RELEASES := 1.0::build/flow 1.1:1:build/eco/flow 1.2:1.2:build/eco12/flow 1.3:1.3:build/eco13/flow
+SPARE_RELEASES := 1.3
 
 .PHONY: signoff signoff-run gray-report model
 
@@ -16,7 +18,9 @@ signoff:
 	  if ! $(MAKE) --no-print-directory finish views ECO=$$eco; then \
 	    failed=$$((failed + 1)); echo "== release $${release%%:*}: build failed"; continue; \
 	  fi; \
-	  for step in $(SIGNOFF_STEPS); do \
+	  steps="$(SIGNOFF_STEPS)"; \
+	  case " $(SPARE_RELEASES) " in *" $${release%%:*} "*) steps="$$steps spare-report";; esac; \
+	  for step in $$steps; do \
 	    echo "== release $${release%%:*}: $$step"; \
 	    if $(MAKE) --no-print-directory $$step ECO=$$eco SCAN_NETLIST=$$results/6_final.v RESET_NETLIST=$$results/6_final.v; then \
 	      passed=$$((passed + 1)); \
@@ -31,7 +35,7 @@ signoff:
 # A release is signed off with SIGNOFF_FLAGS=--release, which applies the release bars.
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),$(if $(filter 1.2,$(ECO)),_1.2,_eco)).toml
+SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),$(if $(filter 1.2 1.3,$(ECO)),_$(ECO),_eco)).toml
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j 8
