@@ -277,6 +277,7 @@ if {$stage ne "1_floorplan" && $stage ne "2_pdn"} {
       if {$kind eq "flop"} {
         incr length
         set last $item
+        set chained([$item getName]) 1
         if {$domain([$item getName]) ne $clock} {
           incr mixed
         }
@@ -300,7 +301,62 @@ if {$stage ne "1_floorplan" && $stage ne "2_pdn"} {
       [expr {$mixed ? ", $mixed from other clocks" : ""}] [expr {$ends_on_first ? ", last flop is a synchronizer's first stage" : ""}]]
   }
   expect {[llength $bad_chains] == 0} "13 chains, each whole, of one clock, not ending on a synchronizer's first stage (bad: $bad_chains)"
-  expect {$in_chain == [array size domain]} "every scan flop on a chain ($in_chain of [array size domain])"
+
+  # A flop off the chains passes only as a spare: named as one, with D, SE and SI driven by a tie
+  # cell alone, QN open and CLK on the tree of a chain's clock.
+  proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    set drivers 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        if {![regexp {^TIE(LO|HI)} [[[$pin getInst] getMaster] getName]]} {
+          return 0
+        }
+        incr drivers
+      }
+    }
+    return [expr {$drivers == 1}]
+  }
+
+  proc spare_fault {inst clocks} {
+    if {![regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+      return "not named as a spare"
+    }
+    foreach pin {D SE SI} {
+      if {![tied [$inst findITerm $pin]]} {
+        return "$pin not on a tie net"
+      }
+    }
+    if {[[$inst findITerm QN] getNet] ne "NULL"} {
+      return "QN connected"
+    }
+    if {[clock_port $inst] ni $clocks} {
+      return "CLK not on a clock tree"
+    }
+    return ""
+  }
+
+  set spares 0
+  set strays {}
+  foreach name [lsort [array names domain]] {
+    if {![info exists chained($name)]} {
+      set fault [spare_fault [$block findInst $name] $expected_clock]
+      if {$fault eq ""} {
+        incr spares
+      } else {
+        lappend strays "$name ($fault)"
+      }
+    }
+  }
+  set message "every scan flop on a chain or a spare ($in_chain on chains, $spares spares, [llength $strays] others)"
+  if {[llength $strays] > 0} {
+    append message ", first [lindex $strays 0]"
+  }
+  puts "spare flops off the chains: $spares"
+  expect {$in_chain + $spares == [array size domain] && [llength $strays] == 0} $message
 
   set unscanned 0
   foreach inst [$block getInsts] {

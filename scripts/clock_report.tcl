@@ -146,6 +146,26 @@ foreach inst [$block getInsts] {
   puts $report $line
   puts $line
 }
+# SPARE FLOPS
+# Each spare flop's leaf net and arrival. Releases without spares print the header alone.
+puts $report ""
+set line [format "%-18s %-6s %-28s %9s %9s" "spare flop" corner "leaf net" "min ps" "max ps"]
+puts $report $line
+puts $line
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set line [format "%-18s %-6s %-28s %9.1f %9.1f" [$inst getName] $corner [[[$inst findITerm CLK] getNet] getName] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  puts $report $line
+  puts $line
+  incr spare_flops
+}
+puts $report "$spare_flops spare flops"
+puts "$spare_flops spare flops"
 close $report
 close $handoff
 

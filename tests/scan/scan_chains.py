@@ -6,6 +6,8 @@ import sys
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(CK)?INV")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_FLOP = re.compile(r"^spare_[0-9]+_flop_[0-9]+$")
 
 
 # CELL PINS
@@ -81,6 +83,7 @@ class Netlist:
         self.unknown_cells = unknown
 
         self.driver = {}
+        self.drivers = collections.Counter()
         self.loads = collections.defaultdict(list)
         for name, pins in self.pins.items():
             cell_pins = directions.get(self.cells[name], {})
@@ -90,6 +93,7 @@ class Netlist:
                 net = self.find(net_name(token))
                 if cell_pins.get(pin) == "output":
                     self.driver[net] = (name, pin)
+                    self.drivers[net] += 1
                 elif cell_pins.get(pin) == "input":
                     self.loads[net].append((name, pin))
 
@@ -206,6 +210,24 @@ def clock_domain(netlist, flop, ports):
     return "?"
 
 
+# SPARE FLOPS
+# A flop off the chains passes only as a spare: named as one, with D, SE and SI driven by a tie
+# cell alone, QN open and CLK on the tree of a clock that has chains.
+def spare_fault(netlist, flop, ports, clocks):
+    if not SPARE_FLOP.match(flop):
+        return "not named as a spare"
+    for pin in ("D", "SE", "SI"):
+        net = netlist.net(flop, pin)
+        driver = netlist.driver.get(net)
+        if driver is None or netlist.drivers[net] != 1 or not TIE.match(netlist.cells[driver[0]]):
+            return f"{pin} not on a tie net"
+    if netlist.net(flop, "QN") is not None:
+        return "QN connected"
+    if clock_domain(netlist, flop, ports) not in clocks:
+        return "CLK not on a clock tree"
+    return None
+
+
 # STITCHING RECORD
 def read_record(path):
     record = {}
@@ -278,10 +300,12 @@ def check(arguments):
     lengths = []
     inverted = []
     chained = collections.Counter()
+    chain_clocks = set()
     for index in range(chains):
         flops, inversions, fault = trace_chain(netlist, index, scan_out_nets)
         chained.update(flops)
         domains = sorted({clock_domain(netlist, flop, clock_ports) for flop in flops})
+        chain_clocks.update(domains)
         domain = ",".join(domains) if domains else "-"
         if fault is None and len(domains) != 1:
             fault = f"mixes clock domains {domain}"
@@ -306,18 +330,28 @@ def check(arguments):
         inverted.append(inversions % 2 == 1)
 
     # EVERY FLOP ONCE
-    orphans = [name for name in scan_flops if chained[name] == 0]
+    chain_clocks.discard("?")
+    spares = set()
+    orphans = []
+    for name in scan_flops:
+        if chained[name] == 0:
+            fault = spare_fault(netlist, name, clock_ports, chain_clocks)
+            if fault is None:
+                spares.add(name)
+            else:
+                orphans.append(f"{name} ({fault})")
     repeated = [name for name, count in chained.items() if count > 1]
     if orphans:
-        failures.append(f"{len(orphans)} scan flops on no chain, first {orphans[0]}")
+        failures.append(f"{len(orphans)} scan flops on no chain and not spares, first {orphans[0]}")
     if repeated:
         failures.append(f"{len(repeated)} scan flops on more than one chain, first {repeated[0]}")
-    enable_faults = scan_enable_faults(netlist, scan_flops)
+    enable_faults = scan_enable_faults(netlist, [name for name in scan_flops if name not in spares])
     if enable_faults:
         failures.append(f"{len(enable_faults)} scan flops whose SE does not follow scan_en, first {enable_faults[0]}")
 
     lines.append("")
     lines.append(f"{sum(lengths)} of {len(scan_flops)} scan flops on good chains")
+    lines.append(f"spare flops off the chains: {len(spares)}")
     lines.extend(f"FAIL: {failure}" for failure in failures)
     lines.append(f"trace {'passed' if not failures else 'failed'}")
     write_package(arguments.package, arguments.netlist, lengths, inverted)
