@@ -5,7 +5,7 @@ ifndef CI_STEPS
 
 CI_DIR := build/ci
 CI_FIRST_STEPS := ci-bench-copy-1.2
-CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2
+CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-design-1.3
 CI_LAST_STEPS := ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
@@ -15,8 +15,8 @@ CI_FLOW := $(CI_DIR)/flow
 
 .PHONY: ci $(CI_STEPS)
 
-# The three releases' function steps run side by side, each with its own log, once the patched
-# copies are built.
+# The releases' function steps run side by side, each with its own log, once the patched copies
+# are built.
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_FIRST_STEPS); do \
@@ -55,6 +55,11 @@ ci-bench-copy-1.2:
 
 ci-function-1.2:
 	signoff run signoff/kilauea_upt_1.2.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.2 -j 4
+
+# Release 1.3 has release 1.2's RTL, bench and vectors, so its bench, coverage and mutant runs
+# are those of ci-function-1.2. Its own configuration is checked against the lock and its design.
+ci-design-1.3:
+	signoff run signoff/kilauea_upt_1.3.toml --only lock,design --out $(CI_DIR)/design_1.3 -j 2
 
 ci-context-eco:
 	$(CI_MAKE) context-bench ECO=1
