@@ -31,6 +31,22 @@ kilauea_upt-1.2,setup_slack_ns,0.037742
 kilauea_upt-1.2,synth_cells,62932
 kilauea_upt-1.2,timed_endpoints,45716
 kilauea_upt-1.2,wire_length_um,465673
+kilauea_upt-1.3,bench_symbols_per_cycle,1
+kilauea_upt-1.3,bench_traffic_end_ns,18115.5
+kilauea_upt-1.3,bench_traffic_start_ns,14228.4
+kilauea_upt-1.3,cell_area_um2,10765.1
+kilauea_upt-1.3,core_area_um2,30262.2
+kilauea_upt-1.3,die_area_um2,31814.9
+kilauea_upt-1.3,excepted_endpoints,732
+kilauea_upt-1.3,exceptions,24
+kilauea_upt-1.3,hold_slack_ns,0.011612
+kilauea_upt-1.3,max_delays_ns,11.8
+kilauea_upt-1.3,period_ns,1
+kilauea_upt-1.3,power_mw,32.4735
+kilauea_upt-1.3,setup_slack_ns,0.037587
+kilauea_upt-1.3,synth_cells,62932
+kilauea_upt-1.3,timed_endpoints,45716
+kilauea_upt-1.3,wire_length_um,467102
 kilauea_upt-eco,bench_symbols_per_cycle,1
 kilauea_upt-eco,bench_traffic_end_ns,18115.5
 kilauea_upt-eco,bench_traffic_start_ns,14228.4
