@@ -392,3 +392,69 @@ checks named in these rows run in the sign-off of release 1.2 (run 008).
        check that a macro's clock rises on every cycle with ``ce`` high and
        on no other, reset cycles included.
      - ``core_reset`` run, with both assertions on each of the six macros
+
+
+Release 1.3
+-----------
+
+Release 1.3 places clusters of spare cells in the fill of release 1.2's routed
+layout (specification, Spare cells). The request for it was reviewed before
+it was written, under the same rule of a shown failing case for each fault.
+Rows T1 to T5 are that review. The design follows the corrected request, so
+no second reviewer was used. The checks named in these rows run in the
+sign-off of release 1.3 (run 009).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - Spare flops are scan flops left off the chains. The project's scan
+       shift check and floorplan check fail on any scan flop that is on no
+       chain, so every layout with spares would fail them.
+     - serious
+     - Both checks accept exactly the spare flops, known by name
+       (``spare_<cluster>_flop_<n>``) and by structure (SE, SI and D on tie
+       cells, output open), count them in their reports, and still fail on
+       any other flop that is on no chain.
+     - ``scan-check`` and ``check-floorplan`` on release 1.3's layout,
+       each seen failing on an unnamed flop left off the chains (run 009).
+   * - T2
+     - A spare flop with its clock pin tied is an unclocked register, which
+       the sign-off's timing checks reject.
+     - serious
+     - Each spare flop's clock joins a leaf net of the core tree when the
+       spare is placed.
+     - The sign-off's timing and clock checks on release 1.3 (run 009). The
+       clock report lists each spare flop's leaf and arrival at SS and FF.
+   * - T3
+     - The nearest clock net to a cluster can be one that feeds clock gates
+       or macros. Release 1.1's first edit put copies on such nets at
+       91.6 ps against 194 to 254 ps for the registers (run 007), so a fix
+       that used such a flop would miss hold and skew.
+     - serious
+     - Only leaves that clock scan flops alone are taken, of the branch that
+       serves the cluster's unit, ungated or behind the unit's own gate.
+     - ``clock-report`` on release 1.3: every spare flop inside the core
+       clock's range at SS and FF, skew within 80 ps (run 009).
+   * - T4
+     - The macro inputs have a 50 ps hold check in the memory Liberty, met
+       today by hold buffers. A metal-only fix at a macro input cannot add a
+       cell, and no delay cell would stand near the macro ports.
+     - moderate
+     - The six clusters beside the macro ports hold two each of
+       ``HB1xp67`` to ``HB4xp67``.
+     - ``spare-report`` counts by kind and by cluster (run 009).
+   * - T5
+     - Power goals set at release 1.2's goals (34.0, 24.5 and 1.4 mW) would
+       let the spares give back most of release 1.2's saving unseen.
+     - moderate
+     - The goals are release 1.2's measured figures (run 008) plus the
+       spares' estimate: 32.71 mW, 23.80 mW for the macros and 1.205 mW of
+       leakage.
+     - ``goals`` in the sign-off of release 1.3 (run 009).

@@ -359,3 +359,82 @@ figures below are from run 008.
 * In scan shift, test mode holds the macro gates open, as in Test above, and
   the tester needs nothing new.
 
+
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's routed layout with 71 clusters of spare cells in
+what was fill, for later fixes in the metal layers alone. The RTL, the
+netlist's function, the outline, the pins, the supply pins, the port budgets
+and the scan chains are those of release 1.2, and for software nothing
+changes. Its views are in ``views/1.3``, written by ``make ECO=1.3 views``
+into ``build/eco13/flow/views`` and copied by ``make ECO=1.3 views-commit``.
+The figures below are from run 009.
+
+* On the workload run the block takes 32.5 mW at SS, 0.10 mW more than
+  release 1.2, nearly all in the spare flops' clock pins. Leakage is
+  1.20 mW, 12 uW more. The macros take 23.8 mW as before, an estimate from
+  typical-only views.
+* The static IR drop is 0.28% on VDD and on VSS.
+* The core clock reaches 9,474 sinks, the 213 spare flops included, from
+  194.4 to 254.2 ps at SS (skew 59.7 ps) and from 111.1 to 146.2 ps at FF.
+  The spare flops' clocks arrive from 196.0 to 240.5 ps at SS.
+* Setup and hold are release 1.2's within 1.5 ps: +37.6 ps of setup at SS
+  and +11.6 ps of hold at FF.
+* The netlist and parasitics hold the spares. A flat timing run at the top
+  sees each spare flop as an unconstrained register with a clock and tied
+  inputs, and the spare gates as cells without a path.
+* The abstract has release 1.2's size and all 268 pins. Only its routing
+  obstructions differ.
+
+Where the spares are
+--------------------
+
+The clusters and their mix are planned in the specification (Spare cells).
+``build/eco13/flow/spare_plan.tsv`` lists each cluster with its kind, unit,
+centre, reach, cell count and the leaf net of its flops, and
+``make ECO=1.3 spare-report`` prints the counts by kind and by unit and the
+distance from every logic cell to its nearest cluster.
+
+=====================  ========  ============================================
+Clusters               Cells     Where
+=====================  ========  ============================================
+``spare_00`` to        28 each   Beside the input pins of ``u_ctx0`` to
+``spare_05``                     ``u_ctx3``, ``u_err`` and ``u_slip``. The
+                                 cluster of ``u_slip`` stands west of
+                                 ``u_err``, beside that of ``u_err``, as the
+                                 channel between the two macros has no rows.
+``spare_06``           20        At the centre of the register file
+``spare_07``           20        At the centre of the APB slave
+``spare_08`` and up    20 each   Logic clusters over the whole core, closer
+                                 together in the carrier
+=====================  ========  ============================================
+
+Using a spare
+-------------
+
+* Spares are named ``spare_<cluster>_<kind>_<n>``, for example
+  ``spare_07_nand2_1`` or ``spare_31_flop_0``, and are found by name. The
+  kinds are those of the specification's table (``flop``, ``nand2``,
+  ``nor2``, ``aoi22``, ``oai22``, ``aoi21``, ``oai21``, ``and2``, ``or2``,
+  ``xor2``, ``inv``, ``buf4``, ``hold1`` to ``hold4``, ``tielo``).
+* Every input of a spare is on a tie net, ``spare_<cluster>_tie_low_<n>``,
+  driven by ``spare_<cluster>_tielo_<n>``. A fix disconnects the pins that it
+  uses from the tie net and connects them to its nets, and connects the
+  output, which is open. Unused inputs of a used spare stay tied. An inverter
+  on the tie net gives a constant 1.
+* A spare flop's clock pin is already on a leaf net of the core tree, the one
+  named in the plan, so a fix connects only D and QN. SE and SI stay tied
+  low, and the flop stays off the scan chains.
+* The spares other than the flops carry the database's do-not-touch mark, so
+  that no repair resizes, buffers or removes them. A fix session clears it on
+  the spares that it uses. The flops carry no mark, because a marked flop
+  stops the tree builder.
+* The fix is routed incrementally on ``6_final.odb`` of release 1.3: the
+  rewired nets lose their wires and are routed again, and every base layer
+  stays as it is.
+* A spare costs a path about 20 ps plus 2.2 ps per um of its distance from
+  the cell whose net it joins (run 009, on the placement estimate), so a
+  fix on a path with little slack takes the nearest cluster that holds the
+  kind it needs.

@@ -746,6 +746,106 @@ South          ``scan_en``, ``test_mode``, ``scan_in``,     Placed on the free s
 The supply uses M1 and M2 rails, M5 and M6 straps, and a mesh on M7 to M9
 with block pins on M9. Macro grids strap the SRAMs' M4 rails on M5.
 
+Spare cells
+-----------
+
+From release 1.3 the block holds clusters of spare cells, so that a logic
+fix can be made in the metal layers alone. The spares stand in what was fill
+and decap in release 1.2's layout, and every start cell, wire and tree buffer
+stays where it was. The mix follows the changes that this block has needed
+and may need. Release 1.1's change took scan flops, AOI22, AND2 and OR2 gates.
+A fix to an enable, a select or a reset takes NAND, NOR, AOI and OAI gates,
+inverters and buffers, and a fix that adds state takes flops.
+
+===========================  =====  =============================================
+Cell (LVT)                   Count  Use
+===========================  =====  =============================================
+``SDFHx1``                   3      Added state
+``NAND2x1``, ``NOR2x1``      2 + 2  Enables and selects
+``AOI22x1``, ``OAI22x1``     2 + 1  Select and merge, as in release 1.1
+``AOI21x1``, ``OAI21x1``     1 + 1  Reset and enable terms
+``AND2x2``, ``OR2x2``        1 + 1  As in release 1.1
+``XOR2x1``                   1      Compare and invert
+``INVx2``                    2      Polarity
+``BUFx2``                    1      Drive and delay
+``TIELOx1``, ``TIEHIx1``     1 + 1  Every spare input, 34 pins at most on each
+===========================  =====  =============================================
+
+The six clusters beside the macro ports also hold two each of ``HB1xp67`` to
+``HB4xp67``, enough to re-time three or four macro inputs against their
+50 ps hold check. All spares are LVT, the flavour that synthesis maps to, so
+that a spare can join a critical path. The inputs of each kind are tied to
+the level at which the cell leaks least at SS in the kit's Liberty, high for
+the NOR2, AOI21, OR2, BUFx2 and hold buffers and low for the rest, the flops'
+D, SE and SI included. Tied low alone, the spares leaked about 15 uW at SS. A
+cluster then leaks about 0.19 uW at SS, and its three flops draw about
+1.5 uW of clock power.
+
+A spare that replaces or joins a cell on a net adds up to twice its distance
+from that cell in wire. The reach of a unit, the largest Manhattan distance
+from any of its cells to the nearest cluster centre, was set to spend the
+unit's worst setup slack at SS, less 10 ps for the spare's own stage and at
+most 30 ps, on that wire, taken at about 0.9 ps per um and 0.011 ps per um2
+with an x2 drive at SS. Hold at FF only gains from the added wire. Cells
+outside the units (hold and repair buffers) take the default reach.
+
+==================  ========================  ===========
+Unit                Worst setup slack at SS   Reach (um)
+==================  ========================  ===========
+Carrier             26.4 ps                   15
+LMS update          39.7 ps                   25
+Other units         45.5 ps or more           26
+==================  ========================  ===========
+
+The slacks are the router's on release 1.2's extraction, about 11 ps below
+sign-off's. That wire model reads low. A probe on release 1.3's layout
+(``make ECO=1.3 spare-probe``) put the nearest cluster's spare buffer in
+series with 24 gates of the LMS update and the carrier, 5 to 21 um from it,
+and read the added arrival on the placement estimate: about 20 ps for the
+stage and 2.2 ps per um of distance, since the gate that drove the net now
+drives the wire out to the spare as well. A spare at the full reach of its
+unit therefore costs about 53 ps in the carrier and 75 to 77 ps elsewhere,
+and can join every path with that much slack, as an ordinary cell can join
+a path with 20 ps. On the router's timing of release 1.3, 4.5% of the
+carrier's register endpoints, 27% of the LMS update's and 3 to 15% of the
+other units' have less. A fix there takes a spare from a nearer cluster
+(half of the carrier's cells are within 6.6 um of one, 33 ps) or needs new
+base layers.
+
+The clusters are placed in three steps:
+
+* One cluster beside the pins of each macro, 4 um from its edge, and one at
+  the centre of the register file and one at the centre of the APB slave,
+  where release 1.1's change fell.
+* Logic clusters by coverage. The cell furthest beyond its reach gets a
+  cluster at the centroid of the uncovered cells within its reach, so that
+  clusters follow the cell density, until every logic cell is within reach.
+  Clusters that only cover cells that others cover too are then dropped, and
+  each remaining one moves to the centroid of the cells nearest to it where
+  that keeps the cover.
+* Each cluster's cells take the runs of fill nearest its centre, widest
+  first. The centroid of the placed cells is then the cluster's centre, and
+  every logic cell is checked against the placed centres, with one more
+  cluster where a cell is out of reach.
+
+On release 1.2's layout this gives 71 clusters and 1,468 cells, 2.0% of the
+placed cells: 65 logic clusters of 20 cells and six macro clusters of 28.
+The carrier, whose reach is shortest and whose cells are densest, takes 31
+clusters, the LMS update 13, the equalizer 9, the context manager 12, the
+ingress 4 and the timing loop 2, counted by the unit that holds most of the
+cells nearest to each cluster.
+
+Each spare flop joins a leaf net of the core tree at insertion, taken from
+the leaves that clock scan flops alone, so that no clock gate or macro shares
+it. The leaf is the one of the cluster's own unit whose nearest flop lies
+closest to the centre, within 10 um. Failing that it is the nearest leaf that
+is ungated or behind the unit's own clock gate. The carrier, LMS update,
+equalizer and timing loop clusters therefore sit behind their unit's gate
+and stop with it, and the context manager and ingress clusters are on the
+ungated branch, as their registers are. The ingress clusters take leaves of
+the core tree like every other cluster, so their flops cannot serve a fix on
+a lane's write side. Spare flops are on no scan chain.
+
 
 Test structures
 ===============
