@@ -108,3 +108,33 @@ Area is the standard-cell area without macros.
      - 0
      - 72,521
      - 10,567
+   * - 009 release 1.3, spare cells on release 1.2's layout, first sign-off (leakage goal missed)
+     - 3f7b019 (not in the history)
+     - GDS and views of release 1.3, SIGNOFF FAIL (goals, record)
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,995
+     - 10,767
+   * - 009 release 1.3, inputs tied at their lower-leakage level, then clean checkout, four releases with the release bars
+     - ea2d3c9 (not in the history)
+     - GDS and views of four releases, SIGNOFF PASS (release) for each
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,989
+     - 10,765
+   * - 010 release 1.3 committed again, clean checkout, four releases with the release bars (repeats 009)
+     - 38d9c46
+     - GDS and views of four releases, SIGNOFF PASS (release) for each
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,989
+     - 10,765
