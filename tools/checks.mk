@@ -13,8 +13,8 @@ CHECK_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # SCAN SHIFT
 # The default netlist is remade by the placement when it is stale. A netlist given on the
 # command line is taken as it is.
-SCAN_DIR := build/scan
 SCAN_NETLIST ?= build/flow/3_place.v
+SCAN_DIR := $(dir $(SCAN_NETLIST))scan
 SCAN_STAGE := $(if $(filter file,$(origin SCAN_NETLIST)),$(SCAN_NETLIST:.v=.odb))
 
 # The stitching record is read beside the netlist unless SCAN_RECORD names it, and the check
@@ -45,7 +45,7 @@ scan-check: $(SCAN_STAGE) $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/c
 # RESET
 # The RTL runs with the project's models of the kit cells it instantiates, a netlist with
 # the kit's own models. The default netlist is the newest that the flow has written.
-RESET_DIR := build/reset
+RESET_DIR := $(FLOW_RESULTS)/reset
 RESET_NETLIST ?= $(or $(shell ls -t build/flow/[3-7]_*.v 2> /dev/null | head -1),build/flow/3_place.v)
 
 # After its four-state run the RTL runs in two states from each of these starts, and every

@@ -28,8 +28,8 @@ synth: $(SYNTH_NETLIST)
 # hashes and is rewritten only when one differs.
 $(SYNTH_DIR)/synth.inputs: tools/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(wildcard constraints/*.sdc) SYNTH_STAMP_FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out SYNTH_STAMP_FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out SYNTH_STAMP_FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: SYNTH_STAMP_FORCE
 SYNTH_STAMP_FORCE:
