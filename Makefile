@@ -3,8 +3,9 @@
 # release 1.0's routed database built in build/eco from the patches in eco/. ECO=1.2 is release
 # 1.2, an ECO on release 1.1's routed database built in build/eco12 from the patches in eco/1.2/
 # applied after release 1.1's. ECO=1.3 is release 1.3, spare cells added to release 1.2's routed
-# database in build/eco13, with release 1.2's RTL and netlist. Each earlier release is built as
-# before.
+# database in build/eco13, with release 1.2's RTL and netlist. ECO=1.4 is release 1.4, a metal
+# ECO on release 1.3's layout in build/eco14, whose RTL is release 1.2's with the patches in
+# eco/1.4/ applied after. Each earlier release is built as before.
 ECO ?=
 FLOW_VT_FLAVOURS := L SL
 ifeq ($(ECO),1.2)
@@ -18,6 +19,12 @@ FLOW_RESULTS := build/eco13/flow
 DESIGN_JSON  := eco/1.2/design.json
 SYNTH_DIR    := build/eco12/synth
 VIEWS_DIR    := views/1.3
+FLOW_VT_FLAVOURS := L SL R
+else ifeq ($(ECO),1.4)
+FLOW_RESULTS := build/eco14/flow
+DESIGN_JSON  := eco/1.4/design.json
+SYNTH_DIR    := build/eco14/synth
+VIEWS_DIR    := views/1.4
 FLOW_VT_FLAVOURS := L SL R
 else ifneq ($(ECO),)
 FLOW_RESULTS := build/eco/flow
@@ -128,6 +135,8 @@ else ifeq ($(ECO),1.2)
 include eco/1.2/eco.mk
 else ifeq ($(ECO),1.3)
 include eco/1.3/eco.mk
+else ifeq ($(ECO),1.4)
+include eco/1.4/eco.mk
 else
 include eco/eco.mk
 endif

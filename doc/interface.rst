@@ -45,7 +45,8 @@ Port               Width  Direction  Clock            Budget
 ``sb_last``        1      out        ``core_clk``     output 0.40 ns
 ``sb_abort``       1      out        ``core_clk``     output 0.40 ns
 ``scan_en``        1      in         chain clock      40% of the period
-``test_mode``      1      in         static           held 0 in function, 1 in shift
+``test_mode``      1      in         static           held 0 in function, 1 through a
+                                                      scan test (shift and capture)
 ``scan_in``        13     in         chain clock      40% of the period
 ``scan_out``       13     out        chain clock      40% of the period
 =================  =====  =========  ===============  ===============================
@@ -60,6 +61,11 @@ of the burst, preamble included.
 APB follows AMBA APB with wait states. Addresses are byte addresses of 32-bit
 registers. ``apb_pready`` is a register, low in the first cycle of every
 access phase, and an access takes about four APB cycles.
+
+From release 1.4 ``test_mode`` also holds the CE pin of every macro low, so
+the contexts are kept through a scan test that ends with the core reset
+asserted before ``test_mode`` falls (Kilauea-UPT specification, Test
+structures). In releases 1.0 to 1.3 a scan test leaves them undefined.
 
 Soft-bit output
 ---------------

@@ -857,10 +857,7 @@ its D input, which the scan enable overrides during shift, so the reset needs
 no path around the synchronizer in test mode. The clock gates are held open
 by ``test_mode``, the macro gates included. Held closed, the macro gates would
 leave the macro clock pins unclocked in the timing of the shift mode, and the
-setup and hold checks at the macro inputs would be lost. The macros hold no
-scan cells, and the reads and writes that shift makes in them only leave their
-contents undefined, as in releases 1.0 and 1.1. The chip is reset and the
-contexts are rebuilt after a scan test.
+setup and hold checks at the macro inputs would be lost.
 
 =================================  ==========  ================  ==============================
 Domain                             Chains      Flip-flops each   Note
@@ -882,6 +879,32 @@ Mode       ``scan_en``  ``test_mode``  Clocks
 =========  ===========  =============  ========================================
 
 Equivalence is checked with ``scan_en`` = 0.
+
+Macros in a scan test
+---------------------
+
+The macros hold no scan cells. In releases 1.0 to 1.3 each macro's CE pin is
+its ``ce``, which comes from scan flip-flops (the command register and the
+synchronized core reset), so a scan test reads and writes the macros at random
+and leaves their contents undefined. The chip is reset and the contexts are
+rebuilt after the test.
+
+From release 1.4 each macro's CE pin is its ``ce`` ANDed with the inverted
+``test_mode``, so it is held low while ``test_mode`` is high. The macro clock
+gates keep ``ce`` as their enable and stay open in test mode, so the shift mode
+still times the macro inputs. The term is ``test_mode`` and not ``scan_en``,
+because the capture cycles run with ``scan_en`` low. The test must end in this
+order:
+
+1. ``core_rst_n`` is asserted with ``scan_en`` low, and at least three
+   ``core_clk`` edges pass, so that the synchronized core reset is high.
+2. ``test_mode`` falls.
+3. ``core_rst_n`` is released.
+
+The core reset already holds every ``ce`` low, so no macro is accessed while
+``test_mode`` falls or during the reset, and the macros keep their contents
+through a scan test. The contexts need not be rebuilt. The configuration is
+restored and the lanes are aligned again as after any core reset.
 
 
 Verification plan
@@ -917,6 +940,9 @@ Core reset       Core reset alone in mid-traffic with an access in      R2, R5, 
                  the first cycle after it. Ingress unaligned until a    S6
                  joint lane reset, grants dropped until CONTROL
                  enable is set, words of other ONUs unchanged.
+                 From release 1.4 also a window with ``test_mode``
+                 high, bursts and indirect writes, ended by a core
+                 reset. No stored word changes in it.
 APB reset        APB reset alone in mid-traffic and after an odd        R2, R7
                  number of accesses. Configuration kept, traffic
                  undisturbed, no access performed that was not
