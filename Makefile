@@ -220,10 +220,27 @@ spare-report: $(R)/$(SPARE_STAGE).odb scripts/spare_report.tcl
 	  if [ -s $(R)/spare_report.txt ]; then cat $(R)/spare_report.txt; else tail -15 $(R)/logs/spare_report.log; status=1; fi; \
 	  exit $$status
 
+# MACRO ENABLE PINS
+# Setup and hold on each macro's CE pin in both modes, one mode and corner a session. The
+# report gives setup at SS and hold at FF.
+CE_SESSIONS := func:ss func:ff shift:ss shift:ff
+.PHONY: ce-report
+ce-report: $(R)/6_final.odb scripts/ce_pin_report.tcl
+	@mkdir -p $(R)/logs
+	@rm -f $(R)/ce_pin_report.txt
+	@for session in $(CE_SESSIONS); do \
+	  name=$$(echo $$session | tr : _); \
+	  CE_MODE=$${session%:*} FLOW_CORNERS=$${session#*:} FLOW_THREADS=2 $(PNR) -exit scripts/ce_pin_report.tcl \
+	    > $(R)/logs/ce_pins_$$name.log 2>&1 || { tail -15 $(R)/logs/ce_pins_$$name.log; exit 1; }; \
+	done
+	@{ printf "%-6s %-3s %-7s %10s %10s  %s\n" mode pvt macro "setup ps" "hold ps" driver; \
+	  for session in $(CE_SESSIONS); do cat $(R)/ce_pins_$$(echo $$session | tr : _).txt; done; } > $(R)/ce_pin_report.txt
+	@cat $(R)/ce_pin_report.txt
+
 # Each timing model against the routed block: a few ports' arcs in the model and the same paths
 # timed on the block with its parasitics.
 check-views: views
-	@status=0; sta -no_init -exit -threads 2 scripts/check_views.tcl > $(R)/views/check_views.txt 2>&1 || status=1; \
+	@status=0; CHECK_VIEWS_WORK=$(R)/check_views sta -no_init -exit -threads 2 scripts/check_views.tcl > $(R)/views/check_views.txt 2>&1 || status=1; \
 	  cat $(R)/views/check_views.txt; exit $$status
 
 # WORST PATHS
@@ -243,15 +260,16 @@ vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
 # A later release's picture marks the cells that its ECO added to the release before.
-# Release 1.3's added cells are its spares.
-RELEASE := $(if $(ECO),$(if $(filter 1.2 1.3,$(ECO)),$(ECO),1.1),1.0)
+# Release 1.3's added cells are its spares. Release 1.4 adds none and marks the spares it uses.
+RELEASE := $(if $(ECO),$(if $(filter 1.2 1.3 1.4,$(ECO)),$(ECO),1.1),1.0)
 LAYOUT_DEF ?= $(R)/6_final.def
 LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_$(RELEASE)).png
-LAYOUT_START_DEF ?= $(if $(ECO),$(if $(filter 1.3,$(ECO)),build/eco12/flow,$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow))/6_final.def)
-LAYOUT_ECO_LABEL ?= $(if $(filter 1.3,$(ECO)),spare cell,ECO cell)
+LAYOUT_START_DEF ?= $(if $(filter-out 1.4,$(ECO)),$(if $(filter 1.3,$(ECO)),build/eco12/flow,$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow))/6_final.def)
+LAYOUT_ECO_LABEL ?= $(if $(filter 1.4,$(ECO)),spare used by the fix,$(if $(filter 1.3,$(ECO)),spare cell,ECO cell))
+LAYOUT_MARK_CELLS ?= $(if $(filter 1.4,$(ECO)),$(SPARE_USED))
 picture:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) LAYOUT_ECO_LABEL="$(LAYOUT_ECO_LABEL)" \
-	  $(PYTHON_EXE) scripts/layout_picture.py
+	  LAYOUT_MARK_CELLS="$(LAYOUT_MARK_CELLS)" $(PYTHON_EXE) scripts/layout_picture.py
 
 clean-flow:
 	rm -rf $(R)

@@ -10,6 +10,7 @@ png_file = os.environ["LAYOUT_PNG"]
 platform = os.environ["PLATFORM_DIR"]
 start_def = os.environ.get("LAYOUT_START_DEF", "")
 eco_label = os.environ.get("LAYOUT_ECO_LABEL", "ECO cell")
+mark_names = set(os.environ.get("LAYOUT_MARK_CELLS", "").split())
 
 # ECO CELLS
 # With a start layout given, every cell that it does not hold is marked.
@@ -95,6 +96,7 @@ part_cells = [[] for _ in PARTS]
 physical = db.Region()
 macros = []
 eco_cells = []
+mark_names_found = set()
 for inst in top.each_inst():
     name = inst.property(config.instance_property_name)
     if name is None:
@@ -109,6 +111,9 @@ for inst in top.each_inst():
     cell = (box.center().x * dbu, box.center().y * dbu, box.area() * dbu * dbu)
     if start_names is not None and name.replace("\\", "") not in start_names:
         eco_cells.append(cell)
+    elif name.replace("\\", "") in mark_names:
+        eco_cells.append(cell)
+        mark_names_found.add(name.replace("\\", ""))
     for index, (label, pattern, color) in enumerate(UNITS):
         if re.match(pattern, name):
             unit_regions[index].insert(box)
@@ -159,6 +164,10 @@ for name, master, box in sorted(macros):
           f"{box.right * dbu:5.1f} {box.top * dbu:5.1f})")
 if start_names is not None:
     print(f"{eco_label}s: {len(eco_cells)} not in {start_def}, {area(eco_cells):.0f} um2")
+if mark_names - mark_names_found:
+    sys.exit(f"cells to mark not in the layout: {' '.join(sorted(mark_names - mark_names_found))}")
+if mark_names:
+    print(f"{eco_label}s: {len(mark_names_found)} marked by name")
 
 # PICTURE LAYERS
 picture = db.Layout()
@@ -205,9 +214,11 @@ for index, layer in enumerate(unit_layers):
 sheet.shapes(outline_layer).insert(die)
 sheet.shapes(outline_layer).insert(core)
 
-# A cell is a few pixels wide in the picture, so each ECO cell is drawn as a 1.6 um square.
+# A cell is a few pixels wide in the picture, so each ECO cell is drawn as a 1.6 um square, and
+# each of the few cells marked by name as a 4 um square.
+half = 2.0 if mark_names else 0.8
 for x, y, cell_area_um2 in eco_cells:
-    sheet.shapes(eco_layer).insert(db.DBox(x - 0.8, y - 0.8, x + 0.8, y + 0.8).to_itype(dbu))
+    sheet.shapes(eco_layer).insert(db.DBox(x - half, y - half, x + half, y + half).to_itype(dbu))
 
 # MACROS
 for name, master, box in macros:
@@ -287,7 +298,7 @@ text("fill, decap and tap cells", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign
 y -= 6.0
 swatch(macro_layer, legend_x, y)
 text("SRAM macro", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)
-if start_names is not None:
+if start_names is not None or mark_names:
     y -= 6.0
     swatch(eco_layer, legend_x, y)
     text(f"{eco_label} ({len(eco_cells)})", legend_x + 6.0, y + 2.0, 2.6, valign=db.VAlign.VAlignCenter)

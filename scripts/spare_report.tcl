@@ -9,6 +9,16 @@ set dbu [$block getDbUnitsPerMicron]
 set lines [list "spare cells of $results_dir/$stage.odb, plan $plan_file"]
 set failures {}
 
+# USED SPARES
+# A fix names the spares that it takes. Those must be wired, with no input left on a tie net
+# and their outputs connected, and every other spare must still be as placed.
+set used_spares [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+set used_found {}
+set used_lines {}
+if {[llength $used_spares] > 0} {
+  lappend lines "spares named as used by the fix: [llength $used_spares]"
+}
+
 proc fail {message} {
   lappend ::failures "FAIL $message"
 }
@@ -154,6 +164,30 @@ foreach inst [$block getInsts] {
   dict incr by_master "$kind $master"
   dict incr cluster_cells $cluster,$kind
   dict lappend cluster_members $cluster [centre_of $inst]
+
+  if {$name in $used_spares} {
+    lappend used_found $name
+    set wiring {}
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        dict lappend faults "used spares with an open pin" $name/[$mterm getName]
+      } elseif {[$mterm getIoType] eq "INPUT" && ([tied $net TIELO] || [tied $net TIEHI])} {
+        dict lappend faults "used spares with an input still tied" $name/[$mterm getName]
+      } else {
+        lappend wiring "[$mterm getName] [$net getName]"
+      }
+    }
+    if {[$inst isDoNotTouch]} {
+      dict lappend faults "used spares still marked do-not-touch" $name
+    }
+    lappend used_lines [format "%-18s %s" $name [join $wiring {, }]]
+    continue
+  }
 
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -388,7 +422,16 @@ foreach unit [concat $spare_units top] {
   }
 }
 
+if {[llength $used_spares] > 0} {
+  lappend lines "" "Spares used by the fix" {*}[lsort $used_lines]
+}
+
 # CHECKS
+foreach name $used_spares {
+  if {$name ni $used_found} {
+    fail "spare $name, named as used, is not in the layout"
+  }
+}
 if {[llength $beyond_units] > 0} {
   fail "logic cells beyond their unit's reach: [join $beyond_units {, }]"
 }
