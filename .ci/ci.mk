@@ -4,9 +4,9 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_FIRST_STEPS := ci-bench-copy-1.2
-CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-design-1.3
-CI_LAST_STEPS := ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_FIRST_STEPS := ci-bench-copy-1.2 ci-src-1.4
+CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-design-1.3 ci-function-1.4
+CI_LAST_STEPS := ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
@@ -61,6 +61,14 @@ ci-function-1.2:
 ci-design-1.3:
 	signoff run signoff/kilauea_upt_1.3.toml --only lock,design --out $(CI_DIR)/design_1.3 -j 2
 
+# Release 1.4's RTL and bench are its own patched copy, with the test-mode window in one run.
+# The copy is built before the function steps start, since they run side by side.
+ci-src-1.4:
+	$(CI_MAKE) eco-src ECO=1.4
+
+ci-function-1.4:
+	signoff run signoff/kilauea_upt_1.4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.4 -j 4
+
 ci-context-eco:
 	$(CI_MAKE) context-bench ECO=1
 
@@ -72,6 +80,9 @@ ci-reset-eco:
 
 ci-reset-1.2:
 	$(CI_MAKE) reset-check-rtl ECO=1.2
+
+ci-reset-1.4:
+	$(CI_MAKE) reset-check-rtl ECO=1.4
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)
