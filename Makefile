@@ -70,11 +70,13 @@ FORCE:
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when one differs, so make sees a new date only then.
+# rewritten only when one differs, so make sees a new date only then. The makes that make
+# signoff runs side by side hash the same stamps of earlier releases, so each writes its hashes
+# to a file of its own, named by its shell's process.
 $(R)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R)/views.inputs: $(COMMON) flow/views.tcl $(R)/6_final.odb
 

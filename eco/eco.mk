@@ -19,8 +19,8 @@ eco-src: $(ECO_SRC)/patched
 # copy are written by its own generator, from the patched reference model.
 build/eco/src.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $$(find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $$(find $(ECO_SOURCES) -type f | sort) $(ECO_PATCHES) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO_SRC)/patched: build/eco/src.inputs
 	rm -rf $(ECO_SRC)
