@@ -47,6 +47,22 @@ kilauea_upt-1.3,setup_slack_ns,0.037587
 kilauea_upt-1.3,synth_cells,62932
 kilauea_upt-1.3,timed_endpoints,45716
 kilauea_upt-1.3,wire_length_um,467102
+kilauea_upt-1.4,bench_symbols_per_cycle,1
+kilauea_upt-1.4,bench_traffic_end_ns,18115.5
+kilauea_upt-1.4,bench_traffic_start_ns,14228.4
+kilauea_upt-1.4,cell_area_um2,10765.1
+kilauea_upt-1.4,core_area_um2,30262.2
+kilauea_upt-1.4,die_area_um2,31814.9
+kilauea_upt-1.4,excepted_endpoints,732
+kilauea_upt-1.4,exceptions,24
+kilauea_upt-1.4,hold_slack_ns,0.011612
+kilauea_upt-1.4,max_delays_ns,11.8
+kilauea_upt-1.4,period_ns,1
+kilauea_upt-1.4,power_mw,32.4738
+kilauea_upt-1.4,setup_slack_ns,0.037586
+kilauea_upt-1.4,synth_cells,62891
+kilauea_upt-1.4,timed_endpoints,45710
+kilauea_upt-1.4,wire_length_um,467532
 kilauea_upt-eco,bench_symbols_per_cycle,1
 kilauea_upt-eco,bench_traffic_end_ns,18115.5
 kilauea_upt-eco,bench_traffic_start_ns,14228.4

@@ -17,11 +17,12 @@ gds = "build/eco14/flow/6_final.gds"
 # The fix starts from release 1.3's final layout and rewires twelve spares in the metal layers
 # below M5. The netlist changes with the new connections and the logic with the new AND term,
 # so neither is kept. The nets it rewires carry no wire above M4 in the start, and the new
-# test_mode branches end on sink pins of the tree, so V4 and every layer above stay as they are.
+# test_mode branches end on sink pins of the tree, so V4 and every layer above it, the pad
+# layer included, stay as they are.
 [frozen]
 start = "build/eco13/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the netlist changes with the twelve spares that the fix connects, and the logic with the term ce AND NOT test_mode on each macro's CE pin, which is a new function"
 
 # POWER TARGETS
