@@ -189,6 +189,10 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # Every spare but the flops keeps its do-not-touch mark until a fix takes it.
+  if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+    dict lappend faults "spares without their do-not-touch mark" $name
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set net [$iterm getNet]
