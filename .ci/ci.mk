@@ -5,8 +5,8 @@ ifndef CI_STEPS
 
 CI_DIR := build/ci
 CI_FIRST_STEPS := ci-bench-copy-1.2 ci-src-1.4
-CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-design-1.3 ci-function-1.4
-CI_LAST_STEPS := ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-function-1.4
+CI_LAST_STEPS := ci-design-1.3 ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
@@ -16,7 +16,7 @@ CI_FLOW := $(CI_DIR)/flow
 .PHONY: ci $(CI_STEPS)
 
 # The releases' function steps run side by side, each with its own log, once the patched copies
-# are built.
+# are built, at 14 threads in all.
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_FIRST_STEPS); do \
@@ -67,7 +67,7 @@ ci-src-1.4:
 	$(CI_MAKE) eco-src ECO=1.4
 
 ci-function-1.4:
-	signoff run signoff/kilauea_upt_1.4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.4 -j 4
+	signoff run signoff/kilauea_upt_1.4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.4 -j 2
 
 ci-context-eco:
 	$(CI_MAKE) context-bench ECO=1
