@@ -458,3 +458,135 @@ sign-off of release 1.3 (run 009).
        spares' estimate: 32.71 mW, 23.80 mW for the macros and 1.205 mW of
        leakage.
      - ``goals`` in the sign-off of release 1.3 (run 009).
+
+Release 1.4
+-----------
+
+Release 1.4 holds each macro's CE pin low in test mode, as a metal-only fix
+on release 1.3's spares (specification, Macros in a scan test). The request
+for it was reviewed before it was written, and rows E1 to E5 are the five
+faults that review found and the request corrected. Our design departs
+from the request in two ways: each new ``test_mode`` branch ends on a sink
+pin of the tree rather than on the nearest wire, and the scratch route keeps
+only the wires near the fix and drops the rest from its copy. A fresh
+reviewer, who had no part in the design, then worked concrete cases through
+the design as built. That review came after the ECO's first sign-off run
+(run 011), not before it, and rows E6 to E13 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A ``scan_en`` term leaves every capture cycle, and the first edges
+       after a shift, accessing the macros with shifted ``ce``, ``we`` and
+       addresses. The equivalence, RTL comparison and gate simulation hold
+       ``scan_en`` at 0, so none of them would see the term.
+     - serious
+     - The term is ``test_mode``, which no table holds.
+     - The ``core_reset`` bench run, which fails on release 1.3's RTL with
+       18 words changed; ``equiv``, ``rtl`` and ``gatesim`` of release 1.4
+       (run 011).
+   * - E2
+     - A thirteenth bench run for the window breaks the bench's limit of
+       twelve runs and 40 s.
+     - moderate
+     - The window is part of the existing ``core_reset`` run. The bench
+       took 6.3 s for its twelve runs against 7.0 s before.
+     - ``bench`` in the sign-off of release 1.4 (run 011).
+   * - E3
+     - Power goals from rounded figures leave headroom in which the fix's
+       cost is not seen.
+     - moderate
+     - The goals start from run 010's unrounded figures plus the estimate.
+       They were then rounded up at the last digit, 6.5 uW, 0.49 uW and
+       53 nW above the unrounded sums (E11).
+     - ``goals`` of release 1.4 (run 011).
+   * - E4
+     - Own checks of two releases run side by side write the same
+       ``build/scan`` and ``build/reset`` folders, and the makes rewrite the
+       same input stamps.
+     - serious
+     - Each release's scan and reset results go to its own folder, the
+       model check works in the release's folder, and each make writes its
+       stamp hashes to a file of its own (2 of 20 concurrent makes failed
+       before, 0 of 20 after).
+     - ``make signoff`` with the releases side by side (run 012).
+   * - E5
+     - A frozen table that holds only M8 and M9, which carry power alone,
+       proves nothing about a metal-only fix.
+     - moderate
+     - The fix routes with every other net held and needs no layer above
+       M4. ``[frozen]`` holds V4 to the pad layer.
+     - ``frozen`` of release 1.4 (run 011, and a frozen-only run with V9
+       and the pad layer).
+   * - E6
+     - A test that ends with the core reset alone, ``apb_clk`` stopped,
+       leaves the APB slave as the last scan load left it. A loaded write
+       request to the SRAM command register is carried out after the core
+       reset, with a scanned ONU, macro and data, and writes one word (shown
+       in the reviewer's simulation with forced scan states). A loaded
+       ``reset_echo`` of 0 leaves APB unanswered until an APB reset.
+     - serious
+     - The test ends with the APB reset asserted beside the core reset, for
+       three edges of each clock (specification, Macros in a scan test;
+       integration notes).
+     - No committed test: the bench holds no scan state, and no simulation
+       loads the chains. Listed in the release notes.
+   * - E7
+     - Nothing bounded when ``test_mode`` rises. Rising at a core edge while
+       a write-back's ``ce`` is high cuts the access short. The flow's own
+       report reads -7.5 ps of hold from ``test_mode`` to two CE pins.
+     - moderate
+     - ``test_mode`` rises and falls only while the core reset is asserted.
+       The bench's window still raises it during traffic, which a
+       zero-delay RTL run allows.
+     - The sign-off modes, which hold ``test_mode`` constant (run 011).
+   * - E8
+     - The release notes and README stated run 012's results and the release
+       commit before the run.
+     - minor
+     - Written after run 012, from its logs.
+     - Run 012's record.
+   * - E9
+     - The layout DRC ran on 66 of 330 windows, and three of the four tap
+       joints and clusters 01 to 05 lie in none of them. The notes also said
+       that only nets within 20 um of the fix were held, where every net
+       whose wiring reaches into the fix's bounding box plus 20 um was.
+     - minor
+     - The notes give the held box. The router's own rule check covers the
+       whole die and found release 1.3's markers and no others.
+     - ``routing`` of release 1.4 (run 011). The DRC deck on the fix's
+       windows is not run.
+   * - E10
+     - The spare report did not check that unused spares keep their
+       do-not-touch mark, which the final stage restores from a list after
+       the DEF read drops it.
+     - minor
+     - The report fails on any spare but a flop without the mark, seen
+       failing on a layout with one mark cleared.
+     - ``spare-report`` on releases 1.3 and 1.4 of run 012's layouts.
+   * - E11
+     - The goals were rounded up above the unrounded sums (E3), and the
+       macros' estimate of nothing was 10 pW low.
+     - minor
+     - Not changed, since goals are set before the first run. Run 011's
+       figures lie within the unrounded sums but for the macros' 10 pW.
+     - ``goals`` (run 011).
+   * - E12
+     - The power estimate allowed 55 um more wire for each ``ce``;
+       ``u_ctx1`` grew by 57 um and ``u_slip`` by 74 um.
+     - minor
+     - The notes give the measured lengths. The power rose by 0.3 uW in all.
+     - ``power`` of release 1.4 (run 011).
+   * - E13
+     - CI ran five function steps side by side at 18 threads on 15 cores.
+     - minor
+     - Release 1.4's function step runs at two threads and release 1.3's
+       design step after the parallel steps, 14 threads in all.
+     - ``.ci/run``.

@@ -63,8 +63,9 @@ registers. ``apb_pready`` is a register, low in the first cycle of every
 access phase, and an access takes about four APB cycles.
 
 From release 1.4 ``test_mode`` also holds the CE pin of every macro low, so
-the contexts are kept through a scan test that ends with the core reset
-asserted before ``test_mode`` falls (Kilauea-UPT specification, Test
+the contexts are kept through a scan test that ends with the core and APB
+resets asserted before ``test_mode`` falls, and ``test_mode`` changes only
+while the core reset is asserted (Kilauea-UPT specification, Test
 structures). In releases 1.0 to 1.3 a scan test leaves them undefined.
 
 Soft-bit output

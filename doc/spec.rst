@@ -893,18 +893,24 @@ From release 1.4 each macro's CE pin is its ``ce`` ANDed with the inverted
 ``test_mode``, so it is held low while ``test_mode`` is high. The macro clock
 gates keep ``ce`` as their enable and stay open in test mode, so the shift mode
 still times the macro inputs. The term is ``test_mode`` and not ``scan_en``,
-because the capture cycles run with ``scan_en`` low. The test must end in this
-order:
+because the capture cycles run with ``scan_en`` low.
 
-1. ``core_rst_n`` is asserted with ``scan_en`` low, and at least three
-   ``core_clk`` edges pass, so that the synchronized core reset is high.
+``test_mode`` rises and falls only while the synchronized core reset is high,
+so that it never cuts a macro access short. The test ends in this order:
+
+1. ``core_rst_n`` and ``apb_rst_n`` are asserted with ``scan_en`` low, and at
+   least three edges of ``core_clk`` and of ``apb_clk`` pass, so that both
+   synchronized resets are high.
 2. ``test_mode`` falls.
-3. ``core_rst_n`` is released.
+3. ``core_rst_n`` and ``apb_rst_n`` are released.
 
 The core reset already holds every ``ce`` low, so no macro is accessed while
-``test_mode`` falls or during the reset, and the macros keep their contents
-through a scan test. The contexts need not be rebuilt. The configuration is
-restored and the lanes are aligned again as after any core reset.
+``test_mode`` falls or during the reset. The APB reset clears any request
+that the last scan load left in the APB slave, which the core would
+otherwise carry out as an indirect command once its reset ends, with an ONU,
+a macro and data that no reset defines. The macros then keep their contents
+through a scan test, and the contexts need not be rebuilt. The configuration
+is restored and the lanes are aligned again as after any core reset.
 
 
 Verification plan
