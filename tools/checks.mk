@@ -116,7 +116,7 @@ reset-check-netlist: $(RESET_NETLIST) tests/scan/cell_models.py tests/reset/rese
 # A unit bench runs in the folder given, from its file list, and passes only with its exit code
 # 0 and its pass line in the log.
 define run_unit_bench
-	@cd $(1) && $(POPPY) sim -f $(2) --top tb --seed $(CHECK_SEED) > $(3) 2>&1; \
+	@cd $(1) && $(POPPY) sim -f $(2) --top tb --seed $(CHECK_SEED) --threads $(CHECK_THREADS) > $(3) 2>&1; \
 	  status=$$?; tail -2 $(3); \
 	  test $$status -eq 0 && grep -q "^$(4)" $(3)
 endef
