@@ -6,7 +6,7 @@ ifndef CI_STEPS
 CI_DIR := build/ci
 CI_FIRST_STEPS := ci-bench-copy-1.2 ci-src-1.4
 CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-function-1.4
-CI_LAST_STEPS := ci-design-1.3 ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_LAST_STEPS := ci-design-1.3 ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-end-sequence-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
 CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
@@ -83,6 +83,9 @@ ci-reset-1.2:
 
 ci-reset-1.4:
 	$(CI_MAKE) reset-check-rtl ECO=1.4
+
+ci-end-sequence-1.4:
+	$(CI_MAKE) end-sequence-check ECO=1.4
 
 ci-place:
 	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)

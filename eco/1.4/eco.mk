@@ -64,3 +64,10 @@ SPARE_PLAN := build/eco13/flow/spare_plan.tsv
 SPARE_USED := spare_00_and2_0 spare_00_inv_0 spare_01_and2_0 spare_01_inv_1 spare_02_and2_0 spare_02_inv_0 \
               spare_03_and2_0 spare_03_inv_0 spare_04_and2_0 spare_04_inv_1 spare_05_and2_0 spare_05_inv_1
 export SPARE_PLAN SPARE_USED
+
+# END OF A SCAN TEST
+# The bench loads the APB slave and the register file as a last scan load could leave them,
+# ends the test with the core and APB resets and reads back every word it wrote before.
+.PHONY: end-sequence-check
+end-sequence-check: $(ECO_SRC)/patched
+	$(call run_unit_bench,$(ECO_SRC),tests/scan/end_sequence/files.f,end_sequence.log,END SEQUENCE PASS)
