@@ -536,8 +536,10 @@ the design as built. That review came after the ECO's first sign-off run
      - The test ends with the APB reset asserted beside the core reset, for
        three edges of each clock (specification, Macros in a scan test;
        integration notes).
-     - No committed test: the bench holds no scan state, and no simulation
-       loads the chains. Listed in the release notes.
+     - ``make ECO=1.4 end-sequence-check`` (CI): forced scan state in the
+       APB slave and register file, kept words with the specified ending,
+       seen failing with the core reset alone and with ``reset_echo``
+       loaded low. Other scanned state is not emulated.
    * - E7
      - Nothing bounded when ``test_mode`` rises. Rising at a core edge while
        a write-back's ``ce`` is high cuts the access short. The flow's own
