@@ -25,6 +25,11 @@ $(ECO_SRC)/patched: build/eco14/src.inputs
 
 $(filter $(ECO_SRC)/%,$(RTL_FILES)): $(ECO_SRC)/patched ;
 
+# SIGN-OFF INPUTS
+# The sign-off reads release 1.4's patched copy and its resynthesized netlist, which the
+# layout stages do not need, so finish builds them too.
+finish: $(SYNTH_NETLIST)
+
 # START
 # Release 1.3's final database, built in its own folder by make with ECO=1.3.
 ECO_START        := build/eco13/flow/6_final.odb
