@@ -138,3 +138,33 @@ Area is the standard-cell area without macros.
      - 0
      - 73,989
      - 10,765
+   * - 011 release 1.4, metal-only ECO on release 1.3's spares, sign-off of release 1.4 alone
+     - a866c8a
+     - GDS and views of release 1.4, SIGNOFF PASS (record run)
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,989
+     - 10,765
+   * - 012 clean checkout, five releases side by side with the release bars
+     - a866c8a
+     - GDS and views of five releases, SIGNOFF PASS (release) for 1.0 to 1.3, release 1.4's sign-off failed (no design files built)
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,989
+     - 10,765
+   * - 013 clean checkout, release 1.4 with the release bars after the make fix
+     - 896222c
+     - GDS and views of five releases, SIGNOFF PASS (release) for release 1.4
+     - +37.6
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 73,989
+     - 10,765
