@@ -550,11 +550,11 @@ the design as built. That review came after the ECO's first sign-off run
        zero-delay RTL run allows.
      - The sign-off modes, which hold ``test_mode`` constant (run 011).
    * - E8
-     - The release notes and README stated run 012's results and the release
-       commit before the run.
+     - The draft release notes and README stated the release run's results
+       and the release commit before the run.
      - minor
-     - Written after run 012, from its logs.
-     - Run 012's record.
+     - Written after runs 012 and 013, from their logs.
+     - The records of runs 012 and 013.
    * - E9
      - The layout DRC ran on 66 of 330 windows, and three of the four tap
        joints and clusters 01 to 05 lie in none of them. The notes also said
@@ -572,7 +572,8 @@ the design as built. That review came after the ECO's first sign-off run
      - minor
      - The report fails on any spare but a flop without the mark, seen
        failing on a layout with one mark cleared.
-     - ``spare-report`` on releases 1.3 and 1.4 of run 012's layouts.
+     - ``spare-report`` on run 012's layout of release 1.3 and run 013's
+       of release 1.4.
    * - E11
      - The goals were rounded up above the unrounded sums (E3), and the
        macros' estimate of nothing was 10 pW low.

@@ -214,6 +214,11 @@ The macros' clock energy in shift is about 1.6 mW at 100 MHz (1.345 pJ per
 edge, two edges per cycle, six macros). The tester needs nothing new for
 release 1.2.
 
+In release 1.4 ``test_mode`` also holds every macro's CE pin low, so a scan
+test no longer accesses the macros, and they keep the contexts when the test
+ends with the core and APB resets asserted before ``test_mode`` falls
+(Release 1.4, Test sequence, below). The clock gates stay open as in release 1.2.
+
 =========  ==============  ===========  ==========
 Chains     Clock           Flip-flops   Output
 =========  ==============  ===========  ==========
@@ -418,12 +423,14 @@ Using a spare
   ``spare_07_nand2_1`` or ``spare_31_flop_0``, and are found by name. The
   kinds are those of the specification's table (``flop``, ``nand2``,
   ``nor2``, ``aoi22``, ``oai22``, ``aoi21``, ``oai21``, ``and2``, ``or2``,
-  ``xor2``, ``inv``, ``buf4``, ``hold1`` to ``hold4``, ``tielo``).
-* Every input of a spare is on a tie net, ``spare_<cluster>_tie_low_<n>``,
-  driven by ``spare_<cluster>_tielo_<n>``. A fix disconnects the pins that it
-  uses from the tie net and connects them to its nets, and connects the
-  output, which is open. Unused inputs of a used spare stay tied. An inverter
-  on the tie net gives a constant 1.
+  ``xor2``, ``inv``, ``buf2``, ``hold1`` to ``hold4``, ``tielo``,
+  ``tiehi``).
+* Every input of a spare is on a tie net of its level,
+  ``spare_<cluster>_tie_low_<n>`` or ``spare_<cluster>_tie_high_<n>``,
+  driven by ``spare_<cluster>_tielo_<n>`` or ``spare_<cluster>_tiehi_<n>``
+  (specification, Spare cells). A fix disconnects the pins that it uses from
+  the tie net and connects them to its nets, and connects the output, which
+  is open. Unused inputs of a used spare stay tied.
 * A spare flop's clock pin is already on a leaf net of the core tree, the one
   named in the plan, so a fix connects only D and QN. SE and SI stay tied
   low, and the flop stays off the scan chains.
@@ -431,10 +438,147 @@ Using a spare
   that no repair resizes, buffers or removes them. A fix session clears it on
   the spares that it uses. The flops carry no mark, because a marked flop
   stops the tree builder.
-* The fix is routed incrementally on ``6_final.odb`` of release 1.3: the
-  rewired nets lose their wires and are routed again, and every base layer
-  stays as it is.
+* The fix is routed with every other net held, as release 1.4's was (How the
+  fix was made, below), since an incremental route on ``6_final.odb`` also
+  rewires neighbours on every layer.
 * A spare costs a path about 20 ps plus 2.2 ps per um of its distance from
   the cell whose net it joins (run 009, on the placement estimate), so a
   fix on a path with little slack takes the nearest cluster that holds the
   kind it needs.
+
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's routed layout with one fix made in the metal
+layers alone: each macro's CE pin is its ``ce`` AND NOT ``test_mode``, so
+the macros are held idle through a scan test and keep the ONU contexts. The
+outline, the pins, the supply pins, the port budgets, the placement, the
+clock tree and the scan chains are those of release 1.3, and every cell,
+fill included, stands where it stood. For software nothing changes. Its
+views are in ``views/1.4``, written by ``make ECO=1.4 views`` into
+``build/eco14/flow/views`` and copied by ``make ECO=1.4 views-commit``. The
+figures below are from run 011.
+
+Test sequence
+-------------
+
+A scan test runs with ``test_mode`` high as before, and shift and capture
+need nothing new. ``test_mode`` rises and falls only while the core reset is
+asserted. To keep the contexts, the test ends in this order (specification,
+Macros in a scan test):
+
+1. ``core_rst_n`` and ``apb_rst_n`` are asserted with ``scan_en`` low, for
+   at least three edges of ``core_clk`` and of ``apb_clk``, so that the
+   synchronized core reset holds every ``ce`` low and the APB slave drops
+   any request that the last scan load left in it.
+2. ``test_mode`` falls.
+3. ``core_rst_n`` and ``apb_rst_n`` are released.
+
+The configuration is programmed again and the lanes are aligned, as after
+any core reset, but the contexts need not be rebuilt. Without the APB reset,
+or with ``apb_clk`` stopped, a request left by the scan load can be carried
+out as an indirect command after the core reset and write one macro word.
+A test that lets ``test_mode`` change outside the core reset can cut an
+access short and leave one word undefined.
+
+What it costs
+-------------
+
+* On the workload run the block takes 32.474 mW at SS, 0.3 uW more than
+  release 1.3, and leaks 12 nW more, since each AND2 now has one input high.
+  The macros take 23.80 mW as before. The typical-only memory views give
+  ``ce`` almost no energy, so the access current that the fix saves during a
+  scan test is not measured, and the views cannot show it.
+* Each macro's ``ce`` now runs from its hold buffer to the AND2 of its
+  cluster and back to the CE pin, 27 to 74 um more wire than before. Setup
+  on the CE pins at SS falls by 42 to 73 ps and hold at FF rises by 15 to
+  32 ps, as the table shows. ``u_slip``, whose cluster stands west of
+  ``u_err``, takes the longest path (80 um) and keeps 87.7 ps of setup.
+  The block's worst setup and hold paths do not change: +37.6 ps at SS and
+  +11.6 ps at FF.
+* In the shift mode the CE pins are now constant, so the sign-off times no
+  path into them there. The other macro inputs are timed in shift as before.
+* The abstract keeps release 1.3's size and all 268 pins, and only its
+  routing obstructions on M1 to M4 differ. The timing models differ from
+  release 1.3's by 2.2 ps at most, from the extraction of the nets beside
+  the new wires. The netlist holds two more connected cells for each macro.
+
+=========  ==================  ==================  ==================  ==================
+Macro      Setup at SS, 1.3    Setup at SS, 1.4    Hold at FF, 1.3     Hold at FF, 1.4
+=========  ==================  ==================  ==================  ==================
+u_ctx0     323.2 ps            255.7 ps            51.3 ps             79.0 ps
+u_ctx1     352.8 ps            279.7 ps            43.3 ps             73.5 ps
+u_ctx2     373.6 ps            306.0 ps            37.5 ps             64.9 ps
+u_ctx3     461.8 ps            395.9 ps            40.0 ps             72.2 ps
+u_err      140.0 ps            97.5 ps             48.9 ps             63.9 ps
+u_slip     138.0 ps            87.7 ps             64.4 ps             84.0 ps
+=========  ==================  ==================  ==================  ==================
+
+The table is ``make ECO=1.3 ce-report`` and ``make ECO=1.4 ce-report``, in
+the func mode with the sign-off's constraints and the flow's extraction.
+The flow's own constraints leave ``test_mode`` free, so the flow's report
+reads a hold miss of 7.5 ps at FF from ``test_mode`` to the CE pins of
+``u_ctx0`` and ``u_ctx1``. Both sign-off modes hold ``test_mode`` constant,
+and it changes only while the core reset holds ``ce`` low, so that path
+carries no transition that a CE pin samples.
+
+How the fix was made
+--------------------
+
+The fix is the first use of release 1.3's spares and shows the way for the
+next one. ``make ECO=1.4`` builds release 1.3's layout as ``make ECO=1.3``
+does and then runs four stages on it.
+
+1. ``flow/eco_ce_edit.tcl`` reads release 1.3's ``6_final.odb`` and, for each
+   macro, takes ``spare_NN_and2_0`` of the macro's own cluster (``spare_00``
+   to ``spare_05`` in the order ``u_ctx0`` to ``u_ctx3``, ``u_err``,
+   ``u_slip``) and the cluster's inverter nearer to it. It clears their
+   do-not-touch mark, moves their inputs off the tie net, puts the AND2
+   between the macro's ``ce`` net and its CE pin, and feeds the inverter from
+   the nearest sink pin of the ``test_mode`` buffer tree. It lists by query
+   the layers that each net to be routed again uses in the start (M1 to M4
+   for the six ``ce`` nets and the six tie nets) and stops if one reaches
+   above M4.
+2. The router moves the wires of nets that it was not asked to route, on
+   every layer and whatever their status, as release 1.3's ECO showed.
+   ``flow/eco_ce_route.tcl`` therefore routes in a scratch copy read from the
+   edited DEF. Every other net whose wires reach into the bounding box of
+   the fix's pins, widened by 20 um, becomes a special net whose wires are
+   fixed shapes, and the rest lose their wires in the copy.
+   Each new branch of the ``test_mode`` tree is a net of its own, from its tap
+   pin to the inverters, so that the tree keeps its wires (up to M7). Only
+   M2 to M4 are open to the router. The stage stops on any router finding
+   other than the short that each branch makes with its own tree net at the
+   tap pin, which is one net in the real layout.
+3. ``flow/splice_routes.py`` copies the routed nets' wiring into the edited
+   DEF and adds each branch's wiring to its tree net.
+4. ``flow/eco_ce_final.tcl`` reads the final database from that DEF and
+   gives the unused spares their do-not-touch mark again, since DEF carries
+   none. The extraction, the timing report, the GDS and the views follow as
+   for every release.
+
+``make ECO=1.4 spare-report`` reads release 1.3's plan and accepts exactly
+the twelve spares named in ``eco/1.4/eco.mk`` as wired. A later fix adds
+its own spares to such a list and follows the same four stages.
+
+=====================  =====================  ============================  ======================
+Macro                  Spares                 Tap on the test_mode tree     New wire (um)
+=====================  =====================  ============================  ======================
+``u_ctx0``             ``spare_00_and2_0``,   ``u_cg_timing/u_icg/SE``      58 (ce), 24 (branch)
+                       ``spare_00_inv_0``
+``u_ctx1``             ``spare_01_and2_0``,   ``u_cg_timing/u_icg/SE``      64 (ce), shared branch
+                       ``spare_01_inv_1``
+``u_ctx2``             ``spare_02_and2_0``,   ``u_cg_ctx2/u_icg/SE``        55 (ce), 28 (branch)
+                       ``spare_02_inv_0``
+``u_ctx3``             ``spare_03_and2_0``,   ``u_cg_ctx3/u_icg/SE``        60 (ce), 31 (branch)
+                       ``spare_03_inv_0``
+``u_err``              ``spare_04_and2_0``,   ``u_cg_err/u_icg/SE``         36 (ce), 22 (branch)
+                       ``spare_04_inv_1``
+``u_slip``             ``spare_05_and2_0``,   ``u_cg_err/u_icg/SE``         80 (ce), shared branch
+                       ``spare_05_inv_1``
+=====================  =====================  ============================  ======================
+
+The ``ce`` column is the wire from the macro's hold buffer to the AND2 and
+on to the CE pin, which was 3 to 9 um before. ``build/eco14/flow/eco_ce_plan.tsv``
+lists the nets of each macro.

@@ -2,12 +2,106 @@
 Release notes
 =============
 
-Kilauea-UPT has four signed-off releases. Release 1.0 is built from the RTL
+Kilauea-UPT has five signed-off releases. Release 1.0 is built from the RTL
 as frozen at commit 481d7e9, and each later release is an ECO on the routed
-layout of the one before it. All four are built from the same checkout, the
+layout of the one before it. All five are built from the same checkout, the
 later ones from patched copies of the sources. The targets and each
 release's figures are in the README's table of targets and results, and each
 release's hand-off is described in the integration notes.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 896222c. It is release 1.3's routed layout with one
+fix made in the metal layers alone, the first use of release 1.3's spares:
+each SRAM macro's CE pin is its ``ce`` AND NOT ``test_mode``, so that a scan
+test no longer reads and writes the macros at random, and the ONU contexts
+are kept through it when the test ends with the core reset asserted before
+``test_mode`` falls (specification, Macros in a scan test). The macro clock
+gates stay open in test mode, so the shift mode still times the macro
+inputs. From a clean checkout of commit a866c8a, ``make signoff
+SIGNOFF_FLAGS=--release`` built releases 1.0 to 1.4, each on the layout of
+the one before, gave SIGNOFF PASS under the release bars for releases 1.0 to
+1.3, and passed every own check on all five layouts, the spare-cell report on
+releases 1.3 and 1.4 included (run 012). Release 1.4's sign-off failed there,
+because ``make finish`` had not built its patched RTL and resynthesized
+netlist, which its layout stages do not need. Commit 896222c builds them, and
+from a clean checkout of it ``make signoff`` for release 1.4 built the five
+layouts and gave SIGNOFF PASS under the release bars for release 1.4, with
+every own check on its layout (run 013). Run 011 had signed off release 1.4
+alone on the same layout before.
+
+The RTL is release 1.2's with ``eco/1.4/rtl.patch``, and its bench has a
+test-mode window in the ``core_reset`` run (``eco/1.4/bench.patch``), which
+fails on release 1.3's RTL. ``make ECO=1.4`` builds release 1.3's layout and
+rewires two spares of each macro's own cluster, an AND2 and an inverter, in
+a scratch copy where every other net is held (integration notes, Release
+1.4). No cell was added, removed, moved, resized or renamed, and the fill
+stayed. 27 nets changed: the six ``ce`` nets, twelve new nets, the six tie
+nets that lost the spares' inputs and three nets of the ``test_mode`` tree
+that gained a branch. Only M1 to M4 and the vias V1 to V3 changed, and the
+frozen check holds V4 and every layer above as in release 1.3. Release
+1.4's views are in ``views/1.4/``, and its layout picture
+(``doc/figures/layout_1.4.png``, drawn by ``make ECO=1.4 picture``) marks
+the twelve spares in black.
+
+What changed for the chip
+-------------------------
+
+Power on the workload at SS is 32.474 mW, 0.3 uW more than release 1.3,
+and leakage rises by 12 nW. The macros take 23.80 mW as before, an estimate
+from typical-only views that give ``ce`` almost no energy, so the access
+current that the fix saves in a scan test is not measured. Setup and hold
+at the block's worst paths, the clock tree, the Gray buses and the IR drop
+are release 1.3's. Setup on the CE pins at SS falls by 42 to 73 ps and keeps
+87.7 ps or more, and their hold at FF rises by 15 to 32 ps (integration
+notes, Release 1.4). In the shift mode the CE pins are constant. The
+abstract keeps all 268 pins and its size, and the timing models differ
+from release 1.3's by 2.2 ps at most. For software nothing changes. The
+tester ends a scan test with the core reset asserted before ``test_mode``
+falls, and the contexts then need not be rebuilt.
+
+Known weaknesses
+----------------
+
+Release 1.4 adds these to the weaknesses of releases 1.3 to 1.0 (run 011):
+
+* The contexts survive a scan test only if it ends with the APB reset
+  beside the core reset (specification, Macros in a scan test), since a
+  write request left in the APB slave by the last scan load writes one
+  macro word after a core reset alone. ``make ECO=1.4 end-sequence-check``
+  shows both, with that request forced in the RTL. No simulation loads the
+  real chains, and the bench forces only the APB request path, not the rest
+  of the scanned state.
+* The test-mode window in the bench runs traffic and APB writes with
+  ``scan_en`` low, as in capture, and raises ``test_mode`` during traffic,
+  which the specification now allows only under the core reset and which a
+  zero-delay RTL run permits. No simulation shifts the chains with the
+  macros in place, and the scan check does not look at the CE pins.
+* The bench reads back four ONUs after the window, those granted or written
+  in it and one left idle, not every ONU.
+* The flow's own constraints time ``test_mode`` as an input, and its report
+  reads a hold miss of 7.5 ps at FF from ``test_mode`` to two CE pins. The
+  sign-off modes hold ``test_mode`` constant, and the specification lets it
+  change only while the core reset holds ``ce`` low.
+* ``u_slip``'s ``ce`` runs 80 um to the cluster west of ``u_err`` and on to
+  its pin, 74 um more than before, where the power goal's estimate allowed
+  up to 55 um. ``u_ctx0`` and ``u_ctx1`` grew by 55 and 57 um. It costs
+  ``u_slip``'s pin 50 ps of setup, which keeps 87.7 ps.
+* The scratch route holds the wires of every net that reaches into the
+  fix's bounding box plus 20 um and drops the rest from its copy. Nothing
+  keeps the router inside that box, though its wires stayed there. In the
+  copy a branch and its tree net are two nets, so the router kept
+  tree-to-branch spacing where the real layout has one net. The sign-off's
+  routing check found no new fault in the spliced layout, but the DRC
+  deck's 66 windows hold only one of the four tap joints and one of the six
+  clusters used.
+* The mutant run of release 1.4 left one control mutant alive (95% of
+  control mutants caught, against 70%): the reset value of ``ce_q`` in the
+  statistics port of ``u_err`` inverted. The core reset still holds the
+  macro's ``ce`` low, and the mutant adds one read with ``we`` low in the
+  first cycle after the reset, whose data no register takes. It changes no
+  stored word and nothing at the block's pins, so no bench run can catch it.
 
 Release 1.3
 ===========
