@@ -320,9 +320,8 @@ These were found on release 1.0 and stand for releases 1.1 and 1.2 as well:
 
 * The placed size is above the plan. At ``TAPS`` = 2, the nearest setting to
   the estimate of about 50,000, the block has 72,233 placed cells (run 001).
-  The locked ``cells`` = 100,000 is the size reference, and the sign-off
-  allows 1.5 times that, 150,000 synthesized cells, against 62,009 at
-  freeze.
+  The size reference is the planned 50,000 cells, and the sign-off allows
+  1.5 times that, 75,000 synthesized cells, against 62,009 at freeze.
 * Equivalence runs in its settled mode, because synthesis prunes 103 register
   bits that nothing reads (low bits of wider arithmetic). Of the RTL check's
   33,754 compare points, 1,941 rest on 20,000 random cycles rather than a

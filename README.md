@@ -52,7 +52,7 @@ views and are estimates.
 | Utilization at floorplan (floorplan check) | 53% | 53.0% (56.9% routed) | 53.0% (56.9% routed) | 53.0% (56.2% routed) | 53.0% (56.2% routed) | 53.0% (56.1% routed) |
 | Routing layers | signals M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
 | Router and DRC violations | 0 | 0 | 0 | 0 | 0 | 0 |
-| Synthesized cells (size reference 100,000) | <= 150,000 | 62,891 (73,989 placed) | 62,932 (73,989 placed) | 62,932 (72,521 placed) | 62,805 (72,519 placed) | 62,009 (72,233 placed) |
+| Synthesized cells (size reference 50,000) | <= 75,000 | 62,891 (73,989 placed) | 62,932 (73,989 placed) | 62,932 (72,521 placed) | 62,805 (72,519 placed) | 62,009 (72,233 placed) |
 | Coverage of lines and branches | >= 90% | 97.7%, 95.6% | 97.7%, 95.6% | 97.7%, 95.6% | 97.7%, 95.6% | 97.3%, 95.0% |
 | Mutants caught, all modules and control | >= 85%, >= 70% | 100%, 95% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Timing models against the routed block (model check) | 2 ps or 2% | 0.35 ps worst of 60 | 0.36 ps worst of 60 | 0.35 ps worst of 60 | 0.29 ps worst of 60 | 0.29 ps worst of 60 |
