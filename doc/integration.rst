@@ -51,8 +51,9 @@ only on a joint release. The ADC interface must therefore follow these rules:
 * Hold the four ``lane<k>_rst_n`` asserted together for at least four lane
   cycles, so that the core sees all four in reset in the same cycle.
 * Release all four on the same ADC word, each synchronous to its lane clock
-  with the lane data budget. A lane released one word late stays misaligned
-  by four samples for all later bursts.
+  with the lane data budget, and present each ADC word on the four lanes
+  within one lane period of each other. A lane released one word late stays
+  misaligned by four samples for all later bursts.
 * After any core reset, reset the four lanes together once more. The block
   does not know whether a lane lost alignment while the core was in reset,
   and it drops all grants until the joint reset.

@@ -123,7 +123,8 @@ Address  Name                Access  Reset        Fields
 =======  ==================  ======  ===========  ==============================================
 0x000    CONTROL             RW      0x00000000   [0] enable: grants are accepted
 0x004    STATUS              RO/W1C  see fields   [0] lanes aligned (RO), [7:4] lane k in reset
-                                                  (RO), [8] misaligned, [9] dropped while
+                                                  (RO), [8] misaligned, set in every cycle in
+                                                  which the lanes are not aligned, [9] dropped while
                                                   disabled, [10] dropped for lanes, [11] dropped
                                                   during a preload, [12] dropped inside the gap,
                                                   [13] dropped as too short, [14] burst aborted,
@@ -150,20 +151,22 @@ Address  Name                Access  Reset        Fields
 0x054    COUNT_LENGTH        RO/WC   0            [15:0] grants dropped as too short
 0x058    COUNT_ABORTED       RO/WC   0            [15:0] aborted bursts
 0x05C    COUNT_UNCONVERGED   RO/WC   0            [15:0] bursts that did not converge
-0x060    COUNT_MASKED        RO/WC   0            [15:0] write-backs with a skipped word
+0x060    COUNT_MASKED        RO/WC   0            [15:0] counted when the write-back skips a
+                                                  word that it would have written
 0x064    COUNT_SLIP0 to 3    RO/WC   0            [15:0] elastic-buffer slips of lane k, at
          (to 0x070)                               0x064 + 4k
 0x080    BURST_OFFSET        RO      0x00000000   [2:0] preamble offset of the last burst, -2
                                                   to +2 symbols, [8] an offset has been found
                                                   since reset
 0x084    LANE_FILL           RO      live         [8k+4:8k] fill of lane k in words
-0x100    SRAM_SELECT         RW      0x00000000   [7:0] ONU, [10:8] macro: 0 to 3 ``u_ctx0``
+0x100    SRAM_SELECT         RW      not reset    [7:0] ONU, [10:8] macro: 0 to 3 ``u_ctx0``
                                                   to ``u_ctx3``, 4 ``u_err``, 5 ``u_slip``
 0x104    SRAM_COMMAND        RW      0x00000000   write: 1 starts a read, 2 starts a write.
                                                   read: [0] busy, [1] done
-0x110    SRAM_WDATA0 to 3    RW      0x00000000   write data, word 0 = bits 31:0; 32-bit
-         (to 0x11C)                               macros take word 0
-0x120    SRAM_RDATA0 to 3    RO      0x00000000   read data of the last indirect read
+0x110    SRAM_WDATA0 to 3    RW      not reset    write data, word 0 = bits 31:0; 32-bit
+         (to 0x11C)                               macros take word 0 and return their word in
+                                                  SRAM_RDATA0, with SRAM_RDATA1 to 3 reading 0
+0x120    SRAM_RDATA0 to 3    RO      not reset    read data of the last indirect read
          (to 0x12C)
 =======  ==================  ======  ===========  ==============================================
 
@@ -224,15 +227,18 @@ Write-back against an indirect access             The write-back takes the cycle
                                                   access waits one cycle. An indirect read after it
                                                   returns the written-back word.
 Indirect write to the ONU whose burst is in       The write takes effect. The burst's write-back
-progress (from edge 2 to the write-back)          skips that macro's word only, which is counted
-                                                  in COUNT_MASKED and flagged in STATUS[16]. An
-                                                  indirect read returns the stored word.
+progress (from edge 2 to the write-back)          skips that macro's word only. It is counted in
+                                                  COUNT_MASKED and flagged in STATUS[16] when the
+                                                  write-back skips a word that it would have
+                                                  written. An indirect read returns the stored
+                                                  word.
 Grant during a burst                              Dropped for the gap unless it keeps
                                                   ``GAP_MIN``. The running burst is not disturbed.
 Grant during a preload (edge 1 on edge 2 to 4)    Dropped, COUNT_PRELOAD.
 Same ONU back to back at ``GAP_MIN``              Accepted. The second preload reads the words
                                                   that the first burst wrote back.
-Two grants in consecutive cycles                  The second is dropped (preload).
+Two grants in consecutive cycles                  The second is dropped (preload) when the first
+                                                  was accepted.
 Configuration write against a grant               A write that the core performs at ``E`` or
                                                   earlier applies to that burst, one performed at
                                                   ``E + 1`` or later to the next accepted grant.
@@ -263,7 +269,8 @@ Reset alone          Effect                                              In the 
                      burst in progress is dropped without                Later accesses complete normally.
                      ``sb_abort``, its write-back is not done, no
                      macro is accessed in the reset cycles and the
-                     memories keep their contents. An APB access in
+                     memories keep their contents, as do the indirect
+                     access registers. An APB access in
                      flight or started during the reset ends in
                      ``apb_pslverr`` at once and is never performed.
 ``apb_rst_n``        Only the bus interface and its half of the          An access completes normally and sees

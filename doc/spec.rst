@@ -459,9 +459,10 @@ Reset                   What it does                                    Port whi
 ``core_rst_n``          Returns the pipeline, the sequencer and the     Grants are ignored. An APB
                         configuration registers to idle and reset       access that needs the core
                         values, including CONTROL enable = 0. Keeps     ends with ``apb_pslverr`` at
-                        the SRAM contents. Drops a write-back in        once and is never performed
-                        progress, and no macro is written in the        later. ``sb_*`` flags are 0.
-                        reset cycles. Leaves the ingress unaligned.
+                        the SRAM contents and the indirect access       once and is never performed
+                        registers. Drops a write-back in progress,      later. ``sb_*`` flags are 0.
+                        and no macro is written in the reset cycles.
+                        Leaves the ingress unaligned.
                         Clears the APB handshake on both sides.
 ``apb_rst_n``           Clears the bus interface and its half of the    The bus interface accepts
                         handshake, and the core half through the        no access.
@@ -495,8 +496,10 @@ Alignment
   the ingress aligned to the same sample whatever their clock phases.
 * A lane reset alone, or a slip, clears alignment until the next joint lane
   reset.
-* The ADC interface must release all four lanes on the same ADC word. A lane
-  released one word late would misalign its samples for all later bursts.
+* The ADC interface must release all four lanes on the same ADC word and
+  present each ADC word on the four lanes within one lane period of each
+  other. A lane released one word late would misalign its samples for all
+  later bursts.
 * ``LANE_SKEW`` removes any fixed skew found at calibration, 0 to 15 samples
   per lane.
 

@@ -73,6 +73,9 @@ are arithmetic and round toward minus infinity (floor).
      - 5
      - -15 to 15
 
+``unit_phasor(p)`` takes k = ((p + 128) >> 8) mod 256 and gives
+round(128 cos(2 pi k / 256)) and round(128 sin(2 pi k / 256)), 128 included.
+
 Rotation
 --------
 

@@ -64,7 +64,7 @@ Reason      Refused when
 disabled    CONTROL enable is 0
 lanes       a lane is in reset, the lanes are not aligned or
             ``ing_valid`` is low
-preload     edge 1 falls on edge 2, 3 or 4 of the previous grant
+preload     edge 1 falls on edge 2, 3 or 4 of the previous accepted grant
 gap         edge 1 is earlier than ``E + L + GAP_MIN`` of the previous
             accepted grant, or its write-back has not been issued
 length      ``grant_length`` is not larger than the preamble length

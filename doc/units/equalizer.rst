@@ -10,7 +10,7 @@ section II.E. The butterfly (``upt_butterfly``) reads the tap registers
 directly, so the two modules form one loop and are modelled together in
 ``model/kilauea_model/equalizer.py``.
 
-``TAPS`` is 3 in the package. Every rule below holds for 2 to 4 taps.
+``TAPS`` is 2 in the package. Every rule below holds for 2 to 4 taps.
 
 Number formats
 --------------
@@ -51,6 +51,9 @@ stored as ``{Q, I}``, with I in the lower index.
    * - Step shift (``cfg_mu_shift``)
      - 4, unsigned
      - 0 to 15
+
+``unit_phasor(p)`` takes k = ((p + 128) >> 8) mod 256 and gives
+round(128 cos(2 pi k / 256)) and round(128 sin(2 pi k / 256)), 128 included.
 
 Butterfly
 ---------
