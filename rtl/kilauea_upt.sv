@@ -118,17 +118,18 @@ module kilauea_upt
   logic [STAT_W-1:0]           carrier_capture_error;
   logic [15:0]                 carrier_capture_slips;
   logic                        carrier_capture_converged;
-  logic [3:0]                  cfg_timing_kp_shift;
-  logic [3:0]                  cfg_timing_ki_shift;
-  logic [3:0]                  cfg_mu_shift;
-  logic [7:0]                  cfg_ref_level;
-  logic [5:0]                  cfg_preamble_length;
+  logic [3:0]                  burst_timing_kp_shift;
+  logic [3:0]                  burst_timing_ki_shift;
+  logic [3:0]                  burst_mu_shift;
+  logic [7:0]                  burst_ref_level;
+  logic [5:0]                  burst_preamble_length;
   logic [2*PREAMBLE_MAX-1:0]   cfg_preamble_x;
   logic [2*PREAMBLE_MAX-1:0]   cfg_preamble_y;
-  logic [3:0]                  cfg_freq_kp_shift;
-  logic [3:0]                  cfg_freq_ki_shift;
-  logic [3:0]                  cfg_llr_shift;
-  logic [15:0]                 cfg_error_limit;
+  logic                        burst_accepted;
+  logic [3:0]                  burst_freq_kp_shift;
+  logic [3:0]                  burst_freq_ki_shift;
+  logic [3:0]                  burst_llr_shift;
+  logic [15:0]                 burst_error_limit;
   logic [2:0]                  burst_offset;         // preamble position found, -2 to +2 symbols
   logic                        burst_offset_valid;
 
@@ -186,17 +187,18 @@ module kilauea_upt
     .burst_offset              (burst_offset),
     .burst_offset_valid        (burst_offset_valid),
     .cfg_lane_skew             (cfg_lane_skew),
-    .cfg_timing_kp_shift       (cfg_timing_kp_shift),
-    .cfg_timing_ki_shift       (cfg_timing_ki_shift),
-    .cfg_mu_shift              (cfg_mu_shift),
-    .cfg_ref_level             (cfg_ref_level),
-    .cfg_preamble_length       (cfg_preamble_length),
+    .burst_timing_kp_shift     (burst_timing_kp_shift),
+    .burst_timing_ki_shift     (burst_timing_ki_shift),
+    .burst_mu_shift            (burst_mu_shift),
+    .burst_ref_level           (burst_ref_level),
+    .burst_preamble_length     (burst_preamble_length),
     .cfg_preamble_x            (cfg_preamble_x),
     .cfg_preamble_y            (cfg_preamble_y),
-    .cfg_freq_kp_shift         (cfg_freq_kp_shift),
-    .cfg_freq_ki_shift         (cfg_freq_ki_shift),
-    .cfg_llr_shift             (cfg_llr_shift),
-    .cfg_error_limit           (cfg_error_limit),
+    .burst_accepted            (burst_accepted),
+    .burst_freq_kp_shift       (burst_freq_kp_shift),
+    .burst_freq_ki_shift       (burst_freq_ki_shift),
+    .burst_llr_shift           (burst_llr_shift),
+    .burst_error_limit         (burst_error_limit),
     .ctx_ce                    (ctx_ce),
     .ctx_we                    (ctx_we),
     .ctx_addr                  (ctx_addr),
@@ -209,13 +211,53 @@ module kilauea_upt
     .stat_rdata                (stat_rdata)
   );
 
+  // MEMORY CLOCK GATES
+  // A macro's clock runs only on the cycles on which it is accessed. The enable is the macro's
+  // ce, whose terms (the command register and the core reset) are both registers, so these
+  // gates take no core reset term. Test mode holds them open, as it does the unit gates.
+  logic [3:0] ctx_clk;
+  logic [1:0] stat_clk;
+
+  upt_clock_gate u_cg_ctx0 (.clk(core_clk), .enable(ctx_ce[0]), .test_mode(test_mode), .gated_clk(ctx_clk[0]));
+  upt_clock_gate u_cg_ctx1 (.clk(core_clk), .enable(ctx_ce[1]), .test_mode(test_mode), .gated_clk(ctx_clk[1]));
+  upt_clock_gate u_cg_ctx2 (.clk(core_clk), .enable(ctx_ce[2]), .test_mode(test_mode), .gated_clk(ctx_clk[2]));
+  upt_clock_gate u_cg_ctx3 (.clk(core_clk), .enable(ctx_ce[3]), .test_mode(test_mode), .gated_clk(ctx_clk[3]));
+  upt_clock_gate u_cg_err  (.clk(core_clk), .enable(stat_ce[0]), .test_mode(test_mode), .gated_clk(stat_clk[0]));
+  upt_clock_gate u_cg_slip (.clk(core_clk), .enable(stat_ce[1]), .test_mode(test_mode), .gated_clk(stat_clk[1]));
+
+  // Outside test mode a macro's clock rises at exactly the core edges before which its ce was
+  // high, in reset cycles too. Sampled at the falling edge, the gated clock shows whether the
+  // last rising edge passed. The checks start once the core reset is known.
+  logic [5:0] macro_ce;
+  logic [5:0] macro_clk;
+
+  assign macro_ce  = {stat_ce, ctx_ce};
+  assign macro_clk = {stat_clk, ctx_clk};
+
+  for (genvar m = 0; m < 6; m++) begin : g_macro_clock_check
+    macro_edge_on_access : assert property (@(negedge core_clk) disable iff (test_mode !== 1'b0 || $isunknown(core_reset))
+      !$isunknown($past(macro_ce[m])) |-> macro_clk[m] == $past(macro_ce[m]));
+    macro_no_edge_idle : assert property (@(posedge macro_clk[m]) disable iff (test_mode !== 1'b0 || $isunknown(core_reset))
+      macro_ce[m]);
+  end
+
   // CONTEXT AND STATISTICS MEMORIES
-  upt_sram_ctx u_ctx0 (.clk(core_clk), .ce(ctx_ce[0]), .we(ctx_we[0]), .addr(ctx_addr[0]), .wdata(ctx_wdata[0]), .rdata(ctx_rdata[0]));
-  upt_sram_ctx u_ctx1 (.clk(core_clk), .ce(ctx_ce[1]), .we(ctx_we[1]), .addr(ctx_addr[1]), .wdata(ctx_wdata[1]), .rdata(ctx_rdata[1]));
-  upt_sram_ctx u_ctx2 (.clk(core_clk), .ce(ctx_ce[2]), .we(ctx_we[2]), .addr(ctx_addr[2]), .wdata(ctx_wdata[2]), .rdata(ctx_rdata[2]));
-  upt_sram_ctx u_ctx3 (.clk(core_clk), .ce(ctx_ce[3]), .we(ctx_we[3]), .addr(ctx_addr[3]), .wdata(ctx_wdata[3]), .rdata(ctx_rdata[3]));
-  upt_sram_stat u_err  (.clk(core_clk), .ce(stat_ce[0]), .we(stat_we[0]), .addr(stat_addr[0]), .wdata(stat_wdata[0]), .rdata(stat_rdata[0]));
-  upt_sram_stat u_slip (.clk(core_clk), .ce(stat_ce[1]), .we(stat_we[1]), .addr(stat_addr[1]), .wdata(stat_wdata[1]), .rdata(stat_rdata[1]));
+  // Test mode holds each macro's CE pin low, so that a scan test leaves the contexts as they
+  // were. The term is test_mode and not scan_en, because the capture cycles run with scan_en
+  // low. The clock gates above keep ce as their enable and stay open in test mode, so that
+  // the shift mode still times the macro inputs.
+  logic [3:0] ctx_pin_ce;
+  logic [1:0] stat_pin_ce;
+
+  assign ctx_pin_ce  = ctx_ce & ~{4{test_mode}};
+  assign stat_pin_ce = stat_ce & ~{2{test_mode}};
+
+  upt_sram_ctx u_ctx0 (.clk(ctx_clk[0]), .ce(ctx_pin_ce[0]), .we(ctx_we[0]), .addr(ctx_addr[0]), .wdata(ctx_wdata[0]), .rdata(ctx_rdata[0]));
+  upt_sram_ctx u_ctx1 (.clk(ctx_clk[1]), .ce(ctx_pin_ce[1]), .we(ctx_we[1]), .addr(ctx_addr[1]), .wdata(ctx_wdata[1]), .rdata(ctx_rdata[1]));
+  upt_sram_ctx u_ctx2 (.clk(ctx_clk[2]), .ce(ctx_pin_ce[2]), .we(ctx_we[2]), .addr(ctx_addr[2]), .wdata(ctx_wdata[2]), .rdata(ctx_rdata[2]));
+  upt_sram_ctx u_ctx3 (.clk(ctx_clk[3]), .ce(ctx_pin_ce[3]), .we(ctx_we[3]), .addr(ctx_addr[3]), .wdata(ctx_wdata[3]), .rdata(ctx_rdata[3]));
+  upt_sram_stat u_err  (.clk(stat_clk[0]), .ce(stat_pin_ce[0]), .we(stat_we[0]), .addr(stat_addr[0]), .wdata(stat_wdata[0]), .rdata(stat_rdata[0]));
+  upt_sram_stat u_slip (.clk(stat_clk[1]), .ce(stat_pin_ce[1]), .we(stat_we[1]), .addr(stat_addr[1]), .wdata(stat_wdata[1]), .rdata(stat_rdata[1]));
 
   // UNIT CLOCK GATES
   logic timing_clk;
@@ -237,8 +279,8 @@ module kilauea_upt
     .reset            (core_reset),
     .ing_sample       (ing_sample),
     .ing_tag          (ing_tag),
-    .cfg_kp_shift     (cfg_timing_kp_shift),
-    .cfg_ki_shift     (cfg_timing_ki_shift),
+    .cfg_kp_shift     (burst_timing_kp_shift),
+    .cfg_ki_shift     (burst_timing_ki_shift),
     .preload_valid    (preload_valid),
     .preload_tau      (preload_tau),
     .preload_integ    (preload_integ),
@@ -276,8 +318,8 @@ module kilauea_upt
     .eq_tag         (eq_tag),
     .eq_window      (eq_window),
     .lms_phase      (lms_phase),
-    .cfg_mu_shift   (cfg_mu_shift),
-    .cfg_ref_level  (cfg_ref_level),
+    .cfg_mu_shift   (burst_mu_shift),
+    .cfg_ref_level  (burst_ref_level),
     .preload_valid  (preload_valid),
     .preload_taps   (preload_taps),
     .taps           (taps),
@@ -295,15 +337,16 @@ module kilauea_upt
     .eq_out              (eq_out),
     .eq_tag              (eq_tag),
     .lms_phase           (lms_phase),
-    .cfg_preamble_length (cfg_preamble_length),
+    .cfg_preamble_length (burst_preamble_length),
     .cfg_preamble_x      (cfg_preamble_x),
     .cfg_preamble_y      (cfg_preamble_y),
-    .cfg_freq_kp_shift   (cfg_freq_kp_shift),
-    .cfg_freq_ki_shift   (cfg_freq_ki_shift),
-    .cfg_llr_shift       (cfg_llr_shift),
-    .cfg_ref_level       (cfg_ref_level),
-    .cfg_error_limit     (cfg_error_limit),
+    .cfg_freq_kp_shift   (burst_freq_kp_shift),
+    .cfg_freq_ki_shift   (burst_freq_ki_shift),
+    .cfg_llr_shift       (burst_llr_shift),
+    .cfg_ref_level       (burst_ref_level),
+    .cfg_error_limit     (burst_error_limit),
     .preload_valid       (preload_valid),
+    .burst_accepted      (burst_accepted),
     .preload_freq        (preload_freq),
     .preload_phase       (preload_phase),
     .cr_data             (cr_data),

@@ -5,6 +5,7 @@ module upt_carrier_preamble
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        preload_valid,
+  input  logic                        pattern_load,       // acceptance edge
   input  logic [2*PREAMBLE_MAX-1:0]   cfg_preamble_x,
   input  logic [2*PREAMBLE_MAX-1:0]   cfg_preamble_y,
   input  logic                        count_s12,        // symbol 2 to P-3 at stage 12
@@ -24,7 +25,7 @@ module upt_carrier_preamble
   logic [1:0][2*PREAMBLE_MAX-1:0] pattern;
 
   always_ff @(posedge clk) begin
-    if (preload_valid) begin
+    if (pattern_load) begin
       pattern[0] <= cfg_preamble_x;
       pattern[1] <= cfg_preamble_y;
     end else if (count_s12) begin

@@ -45,17 +45,18 @@ module upt_context_manager
   input  logic [2:0]                    burst_offset,
   input  logic                          burst_offset_valid,
   output logic [LANES-1:0][SKEW_W-1:0]  cfg_lane_skew,
-  output logic [3:0]                    cfg_timing_kp_shift,
-  output logic [3:0]                    cfg_timing_ki_shift,
-  output logic [3:0]                    cfg_mu_shift,
-  output logic [7:0]                    cfg_ref_level,
-  output logic [5:0]                    cfg_preamble_length,
   output logic [2*PREAMBLE_MAX-1:0]     cfg_preamble_x,
   output logic [2*PREAMBLE_MAX-1:0]     cfg_preamble_y,
-  output logic [3:0]                    cfg_freq_kp_shift,
-  output logic [3:0]                    cfg_freq_ki_shift,
-  output logic [3:0]                    cfg_llr_shift,
-  output logic [15:0]                   cfg_error_limit,
+  output logic                          burst_accepted,
+  output logic [3:0]                    burst_timing_kp_shift,
+  output logic [3:0]                    burst_timing_ki_shift,
+  output logic [3:0]                    burst_mu_shift,
+  output logic [7:0]                    burst_ref_level,
+  output logic [5:0]                    burst_preamble_length,
+  output logic [3:0]                    burst_freq_kp_shift,
+  output logic [3:0]                    burst_freq_ki_shift,
+  output logic [3:0]                    burst_llr_shift,
+  output logic [15:0]                   burst_error_limit,
   output logic [3:0]                    ctx_ce,
   output logic [3:0]                    ctx_we,
   output logic [3:0][ONU_W-1:0]         ctx_addr,
@@ -70,6 +71,7 @@ module upt_context_manager
 
   // SEQUENCER
   logic                  control_enable;
+  logic [5:0]            cfg_preamble_length;
   logic                  indirect_request;
   logic                  indirect_write;
   logic [ONU_W-1:0]      indirect_onu;
@@ -124,6 +126,8 @@ module upt_context_manager
     .event_unconverged         (event_unconverged),
     .event_masked              (event_masked)
   );
+
+  assign burst_accepted = event_accepted;
 
   // Each gate enable is ORed with the reset so that gated registers see the reset edges.
   assign unit_clock_enable = {4{units_enable || core_reset}};
@@ -318,18 +322,19 @@ module upt_context_manager
     .event_unconverged   (event_unconverged),
     .event_masked        (event_masked),
     .control_enable      (control_enable),
-    .cfg_lane_skew       (cfg_lane_skew),
-    .cfg_timing_kp_shift (cfg_timing_kp_shift),
-    .cfg_timing_ki_shift (cfg_timing_ki_shift),
-    .cfg_mu_shift        (cfg_mu_shift),
-    .cfg_ref_level       (cfg_ref_level),
-    .cfg_preamble_length (cfg_preamble_length),
-    .cfg_preamble_x      (cfg_preamble_x),
-    .cfg_preamble_y      (cfg_preamble_y),
-    .cfg_freq_kp_shift   (cfg_freq_kp_shift),
-    .cfg_freq_ki_shift   (cfg_freq_ki_shift),
-    .cfg_llr_shift       (cfg_llr_shift),
-    .cfg_error_limit     (cfg_error_limit),
+    .cfg_lane_skew         (cfg_lane_skew),
+    .cfg_preamble_length   (cfg_preamble_length),
+    .cfg_preamble_x        (cfg_preamble_x),
+    .cfg_preamble_y        (cfg_preamble_y),
+    .burst_timing_kp_shift (burst_timing_kp_shift),
+    .burst_timing_ki_shift (burst_timing_ki_shift),
+    .burst_mu_shift        (burst_mu_shift),
+    .burst_ref_level       (burst_ref_level),
+    .burst_preamble_length (burst_preamble_length),
+    .burst_freq_kp_shift   (burst_freq_kp_shift),
+    .burst_freq_ki_shift   (burst_freq_ki_shift),
+    .burst_llr_shift       (burst_llr_shift),
+    .burst_error_limit     (burst_error_limit),
     .indirect_request    (indirect_request),
     .indirect_write      (indirect_write),
     .indirect_onu        (indirect_onu),

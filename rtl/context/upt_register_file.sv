@@ -31,20 +31,23 @@ module upt_register_file
   input  logic                          event_unconverged,
   input  logic                          event_masked,
 
-  // CONFIGURATION
+  // CONFIGURATION AS WRITTEN
   output logic                          control_enable,
   output logic [LANES-1:0][SKEW_W-1:0]  cfg_lane_skew,
-  output logic [3:0]                    cfg_timing_kp_shift,
-  output logic [3:0]                    cfg_timing_ki_shift,
-  output logic [3:0]                    cfg_mu_shift,
-  output logic [7:0]                    cfg_ref_level,
   output logic [5:0]                    cfg_preamble_length,
   output logic [2*PREAMBLE_MAX-1:0]     cfg_preamble_x,
   output logic [2*PREAMBLE_MAX-1:0]     cfg_preamble_y,
-  output logic [3:0]                    cfg_freq_kp_shift,
-  output logic [3:0]                    cfg_freq_ki_shift,
-  output logic [3:0]                    cfg_llr_shift,
-  output logic [15:0]                   cfg_error_limit,
+
+  // CONFIGURATION OF THE ACCEPTED BURST
+  output logic [3:0]                    burst_timing_kp_shift,
+  output logic [3:0]                    burst_timing_ki_shift,
+  output logic [3:0]                    burst_mu_shift,
+  output logic [7:0]                    burst_ref_level,
+  output logic [5:0]                    burst_preamble_length,
+  output logic [3:0]                    burst_freq_kp_shift,
+  output logic [3:0]                    burst_freq_ki_shift,
+  output logic [3:0]                    burst_llr_shift,
+  output logic [15:0]                   burst_error_limit,
 
   // INDIRECT MEMORY ACCESS
   output logic                          indirect_request,
@@ -133,6 +136,14 @@ module upt_register_file
   end
 
   // DECLARATIONS
+  logic [3:0]  cfg_timing_kp_shift;
+  logic [3:0]  cfg_timing_ki_shift;
+  logic [3:0]  cfg_mu_shift;
+  logic [7:0]  cfg_ref_level;
+  logic [3:0]  cfg_freq_kp_shift;
+  logic [3:0]  cfg_freq_ki_shift;
+  logic [3:0]  cfg_llr_shift;
+  logic [15:0] cfg_error_limit;
   logic [9:0]  index;
   logic        aligned;
   logic [31:0] read_value;
@@ -316,6 +327,34 @@ module upt_register_file
         default: begin
         end
       endcase
+    end
+  end
+
+  // BURST COPY
+  // The copy is loaded at the edge that samples the acceptance, so a write performed on the
+  // grant edge still applies to that burst. Readback and the acceptance check use the
+  // written registers, and the units read only the copy.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      burst_timing_kp_shift <= 4'd5;
+      burst_timing_ki_shift <= 4'd11;
+      burst_mu_shift        <= 4'd9;
+      burst_ref_level       <= 8'd64;
+      burst_preamble_length <= 6'd16;
+      burst_freq_kp_shift   <= 4'd4;
+      burst_freq_ki_shift   <= 4'd9;
+      burst_llr_shift       <= 4'd3;
+      burst_error_limit     <= 16'hFFFF;
+    end else if (event_accepted) begin
+      burst_timing_kp_shift <= cfg_timing_kp_shift;
+      burst_timing_ki_shift <= cfg_timing_ki_shift;
+      burst_mu_shift        <= cfg_mu_shift;
+      burst_ref_level       <= cfg_ref_level;
+      burst_preamble_length <= cfg_preamble_length;
+      burst_freq_kp_shift   <= cfg_freq_kp_shift;
+      burst_freq_ki_shift   <= cfg_freq_ki_shift;
+      burst_llr_shift       <= cfg_llr_shift;
+      burst_error_limit     <= cfg_error_limit;
     end
   end
 
