@@ -60,13 +60,15 @@ of the burst, preamble included.
 
 APB follows AMBA APB with wait states. Addresses are byte addresses of 32-bit
 registers. ``apb_pready`` is a register, low in the first cycle of every
-access phase, and an access takes about four APB cycles.
+access phase, and an access takes about four APB cycles. An access that its
+master abandons, by dropping ``apb_psel`` or ``apb_penable`` before
+``apb_pready``, gets no answer, and the next access is answered only with its
+own response.
 
-From release 1.4 ``test_mode`` also holds the CE pin of every macro low, so
-the contexts are kept through a scan test that ends with the core and APB
-resets asserted before ``test_mode`` falls, and ``test_mode`` changes only
-while the core reset is asserted (Kilauea-UPT specification, Test
-structures). In releases 1.0 to 1.3 a scan test leaves them undefined.
+``test_mode`` also holds the CE pin of every macro low, so the contexts are
+kept through a scan test that ends with the core and APB resets asserted
+before ``test_mode`` falls, and ``test_mode`` changes only while the core
+reset is asserted (Kilauea-UPT specification, Test structures).
 
 Soft-bit output
 ---------------
@@ -161,8 +163,8 @@ Address  Name                Access  Reset        Fields
 0x084    LANE_FILL           RO      live         [8k+4:8k] fill of lane k in words
 0x100    SRAM_SELECT         RW      not reset    [7:0] ONU, [10:8] macro: 0 to 3 ``u_ctx0``
                                                   to ``u_ctx3``, 4 ``u_err``, 5 ``u_slip``
-0x104    SRAM_COMMAND        RW      0x00000000   write: 1 starts a read, 2 starts a write.
-                                                  read: [0] busy, [1] done
+0x104    SRAM_COMMAND        RW      0x00000000   write: the whole value 1 starts a read, 2
+                                                  starts a write. read: [0] busy, [1] done
 0x110    SRAM_WDATA0 to 3    RW      not reset    write data, word 0 = bits 31:0; 32-bit
          (to 0x11C)                               macros take word 0 and return their word in
                                                   SRAM_RDATA0, with SRAM_RDATA1 to 3 reading 0
@@ -175,7 +177,7 @@ Configuration registers are not written by hardware, and a read returns the
 value written. The burst-scoped registers below may be written at any time,
 bursts running or not. Each accepted grant copies them at ``E + 1`` and the
 burst runs on that copy until its write-back. Which burst a write reaches is
-given under Contention. Release 1.0 used every write at once.
+given under Contention.
 
 ============================================  =====  =======================================
 Register                                      Scope  Reason
@@ -274,10 +276,11 @@ Reset alone          Effect                                              In the 
                      flight or started during the reset ends in
                      ``apb_pslverr`` at once and is never performed.
 ``apb_rst_n``        Only the bus interface and its half of the          An access completes normally and sees
-                     handshake are cleared. An access in flight is       the written configuration.
-                     abandoned and not performed unless the core had
-                     already performed it. Configuration and bursts
-                     continue undisturbed.
+                     handshake are cleared. An access in flight is       the written configuration. An access
+                     abandoned and not performed unless the core had     started while the synchronizer is still
+                     already performed it. Configuration and bursts      asserting the reset, after a pulse shorter
+                     continue undisturbed.                               than three APB cycles, waits through the
+                                                                         hold and is then performed.
 ``lane<k>_rst_n``    The lanes lose alignment. A burst in progress ends  A grant is dropped and counted in
                      with one tag that aborts it, ``sb_abort`` at the    COUNT_LANES until all four lanes have been
                      pins, and no write-back. STATUS[8] and STATUS[14]   reset together and are aligned again.
@@ -285,6 +288,9 @@ Reset alone          Effect                                              In the 
 ===================  ==================================================  ===========================================
 
 An access that meets the start of a core reset may have been performed just
-before it and still end in ``apb_pslverr``. The handshake assumes that the
-core reset outlasts one APB period, which the synchronizer's hold of 32 core
-cycles gives with a 10 ns APB clock.
+before it and still end in ``apb_pslverr``. The APB side sees a core reset no
+later than the acknowledge change that it causes, because the core clears its
+acknowledge only after the reset has been asserted for 16 core cycles, longer
+than the one APB period that bounds each of the two crossings. The reset lasts
+at least 33 core cycles, so the cleared acknowledge reaches the APB side
+before the reset is released.

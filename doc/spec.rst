@@ -371,6 +371,35 @@ not checked.
      - Reset synchronizer in each domain. The core and APB resets are also
        synchronized into each other's domain to clear the handshake.
 
+Ordered crossings
+-----------------
+
+Two bits that pass separate synchronizers on one clock arrive in the order
+of their wires, so where the logic must see one change no later than
+another, the second is launched after the first by more than the bound that
+the constraints put on each crossing. ``make crossing-order`` reports the
+margin of each pair at SS and FF on the routed layout.
+
+====================================  ============================  ==========  =====
+First change, then second             How the second is held back   Lead        Bound
+====================================  ============================  ==========  =====
+Core reset, acknowledge cleared       the core clears ``ack`` once  16 core     10 ns
+(into ``apb_clk``)                    the reset has been asserted   cycles
+                                      16 cycles in a row
+APB reset, request cleared            the APB side clears its       1 APB       1 ns
+(into ``core_clk``)                   request at the edge after     period
+                                      its reset rises
+Request cleared, echo released        the echo stays high while     2 APB       1 ns
+(into ``core_clk``)                   the APB side sees the core    periods
+                                      reset, at least 33 ns
+Lane reset, write pointer cleared     the pointer is cleared at     1 lane      1 ns
+(into ``core_clk``)                   the lane edge after the       period
+                                      reset state rises
+====================================  ============================  ==========  =====
+
+The first row holds for an APB period of 10 ns. A slower APB clock would need
+a longer wait before the core clears its acknowledge.
+
 Clock gates
 -----------
 

@@ -54,17 +54,20 @@ module kilauea_upt
   // RESETS
   logic core_reset;
   logic apb_reset;
+  logic apb_reset_coming;
 
   upt_reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .reset     (core_reset)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .reset        (core_reset),
+    .reset_coming ()
   );
 
   upt_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_n     (apb_rst_n),
-    .reset     (apb_reset)
+    .clk          (apb_clk),
+    .rst_n        (apb_rst_n),
+    .reset        (apb_reset),
+    .reset_coming (apb_reset_coming)
   );
 
   // LANE INGRESS
@@ -149,6 +152,7 @@ module kilauea_upt
     .core_reset                (core_reset),
     .apb_clk                   (apb_clk),
     .apb_reset                 (apb_reset),
+    .apb_reset_coming          (apb_reset_coming),
     .grant_start               (grant_start),
     .grant_onu                 (grant_onu),
     .grant_length              (grant_length),

@@ -209,8 +209,8 @@ whatever macro it wants. The macro chip enable is the command register ANDed
 with the inverted core reset. A command registered in the cycle before a core
 reset therefore never reaches its macro in the reset cycles.
 
-From release 1.2 each macro's clock passes a clock gate at the top level that
-this chip enable opens, so a macro is clocked only in the cycles in which it is
+Each macro's clock passes a clock gate at the top level that this chip enable
+opens, so a macro is clocked only in the cycles in which it is
 accessed, and never in a reset cycle.
 
 An indirect command is issued at edge ``k``, reaches the macro at ``k + 1``,
@@ -231,14 +231,20 @@ bundles of ``upt_sync_bit`` cross the domains:
 
 The request fields (address, data, write) are held from the toggle to the next
 request, and the core takes them at the edge that sees the toggle. The
-response data and error are held by the core until the next request.
+response data and error are held by the core until the next request. Within
+a bundle, a change that must be seen after another is launched after it by
+more than the bound on the crossing (specification, Ordered crossings).
 
 The APB side starts a request when the bus is in its access phase, the core
-is not seen in reset and the request level equals the acknowledge level. It
-answers with ``apb_pready`` when the acknowledge arrives, or with
-``apb_pslverr`` at once when it sees the core reset. Seeing the core reset
-also clears its request level and sets the echo. The core side serves a
-request when its levels differ and all of the following hold:
+is not seen in reset, its own reset synchronizer is not asserting and the
+request level equals the acknowledge level. It answers with ``apb_pready``
+when the acknowledge arrives, or with ``apb_pslverr`` at once when it sees
+the core reset. An access that its master abandons before the answer leaves
+the APB side waiting for nothing: it answers no access with the response of
+another, and the level rule holds a new request back until the acknowledge
+of the abandoned one has arrived. Seeing the core reset also clears its
+request level and sets the echo. The core side serves a request when its
+levels differ and all of the following hold:
 
 * it is out of reset,
 * the APB reset is not seen,
@@ -246,13 +252,15 @@ request when its levels differ and all of the following hold:
 * since its own reset began, it has seen the APB reset or the echo.
 
 The last rule keeps a request that was made before the APB side saw a core
-reset from being served after it. Either reset clears the core's acknowledge
-level, so both sides come back to level 0.
+reset from being served after it. The APB reset clears the core's
+acknowledge level at once. A core reset clears it once the reset has been
+asserted for 16 core cycles in a row, so that the APB side sees the reset
+first. Both sides then come back to level 0.
 
 The rules assume that the core reset lasts longer than one APB period, so
 that the APB side always sees it. The reset synchronizer holds it for at
-least 32 core cycles, against 10 ns of APB period. If the APB side missed it, its access
-would wait for ever. Safety does not depend on the clock ratio.
+least 33 core cycles, against 10 ns of APB period. If the APB side missed it,
+its access would wait for ever.
 
 Resets
 ------

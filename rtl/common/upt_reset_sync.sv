@@ -4,7 +4,8 @@ module upt_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic reset_coming   // high from the edge before reset rises until the pin's release is seen
 );
 
   // ASYNCHRONOUS STAGES
@@ -59,6 +60,7 @@ module upt_reset_sync #(
     hold_reset <= !released || (hold_count != '0);
   end
 
-  assign reset = hold_reset;
+  assign reset        = hold_reset;
+  assign reset_coming = !released;
 
 endmodule

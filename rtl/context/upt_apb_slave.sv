@@ -2,6 +2,7 @@
 module upt_apb_slave (
   input  logic        apb_clk,
   input  logic        apb_reset,
+  input  logic        apb_reset_coming,   // the APB reset, seen one edge before apb_reset rises
 
   // BUS
   input  logic        apb_psel,
@@ -26,8 +27,9 @@ module upt_apb_slave (
 );
 
   // CORE STATE SEEN ON THE APB CLOCK
-  // The reset and the acknowledge share one synchronizer, so a reset is never seen
-  // after the acknowledge change that it caused.
+  // A core reset is seen no later than the acknowledge change that it causes, because the
+  // register file clears ack only after the reset has been asserted for longer than the APB
+  // period that bounds each of the two crossings.
   logic core_reset_seen;
   logic ack_seen;
 
@@ -38,10 +40,15 @@ module upt_apb_slave (
   );
 
   // TRANSFER CONTROL
+  // An access that its master abandons, by dropping apb_psel or apb_penable before the
+  // answer, leaves waiting without an answer. Its request may still be with the core, so a
+  // new access is taken only once the acknowledge has caught up with the request.
   logic waiting;
   logic access_phase;
+  logic bus_access;
 
-  assign access_phase = apb_psel && apb_penable && !apb_pready;
+  assign bus_access   = apb_psel && apb_penable;
+  assign access_phase = bus_access && !apb_pready;
 
   always_ff @(posedge apb_clk) begin
     if (apb_reset) begin
@@ -61,7 +68,9 @@ module upt_apb_slave (
       end
 
       if (waiting) begin
-        if (core_reset_seen) begin
+        if (!bus_access) begin
+          waiting <= 1'b0;
+        end else if (core_reset_seen) begin
           waiting     <= 1'b0;
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
@@ -75,7 +84,7 @@ module upt_apb_slave (
         if (core_reset_seen) begin
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;
-        end else if (ack_seen == request) begin
+        end else if (ack_seen == request && !apb_reset_coming) begin
           request <= !request;
           waiting <= 1'b1;
         end
@@ -87,7 +96,7 @@ module upt_apb_slave (
   // Held from the request toggle until the next one, and read by the core only after it
   // has seen the toggle.
   always_ff @(posedge apb_clk) begin
-    if (access_phase && !waiting && !core_reset_seen && ack_seen == request) begin
+    if (access_phase && !waiting && !core_reset_seen && ack_seen == request && !apb_reset_coming) begin
       request_address <= apb_paddr;
       request_data    <= apb_pwdata;
       request_write   <= apb_pwrite;

@@ -7,6 +7,7 @@ module upt_context_manager
   input  logic                          core_reset,
   input  logic                          apb_clk,
   input  logic                          apb_reset,
+  input  logic                          apb_reset_coming,
   input  logic                          grant_start,
   input  logic [ONU_W-1:0]              grant_onu,
   input  logic [LENGTH_W-1:0]           grant_length,
@@ -278,6 +279,7 @@ module upt_context_manager
   upt_apb_slave u_apb (
     .apb_clk         (apb_clk),
     .apb_reset       (apb_reset),
+    .apb_reset_coming (apb_reset_coming),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),

@@ -126,12 +126,35 @@ module upt_register_file
   always_ff @(posedge clk) begin
     if (reset || apb_reset_seen) begin
       serving <= 1'b0;
-      ack     <= 1'b0;
     end else if (serving) begin
       serving <= 1'b0;
-      ack     <= !ack;
     end else if (take_request) begin
       serving <= 1'b1;
+    end
+  end
+
+  // ACKNOWLEDGE UNDER A CORE RESET
+  // The APB side takes the core reset and the acknowledge through one synchronizer each, and
+  // must see the reset no later than the acknowledge change that the reset causes. Each of the
+  // two crossings is bounded by one APB period, so a core reset clears ack only after it has
+  // been asserted for ACK_CLEAR_CYCLES core cycles in a row, more than that period. The reset
+  // lasts at least 33 cycles, so ack is cleared before the reset is released.
+  localparam int ACK_CLEAR_CYCLES = 16;
+
+  logic [ACK_CLEAR_CYCLES-1:0] reset_history;
+  logic                        ack_clear;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[ACK_CLEAR_CYCLES-2:0], reset};
+  end
+
+  assign ack_clear = reset && (&reset_history);
+
+  always_ff @(posedge clk) begin
+    if (apb_reset_seen || ack_clear) begin
+      ack <= 1'b0;
+    end else if (perform) begin
+      ack <= !ack;
     end
   end
 
@@ -172,8 +195,9 @@ module upt_register_file
 
   assign index         = access_address[11:2];
   assign aligned       = access_address[1:0] == 2'b00;
-  assign command_read  = access_data[1:0] == 2'b01;
-  assign command_write = access_data[1:0] == 2'b10;
+  // SRAM_COMMAND takes only the whole values 1 and 2.
+  assign command_read  = access_data == 32'd1;
+  assign command_write = access_data == 32'd2;
 
   // READ MULTIPLEXER AND ACCESS RULES
   always_comb begin
