@@ -1,37 +1,9 @@
-# LATER RELEASES
-# With ECO set, make works on a later release's layout. ECO=1 (or 1.1) is release 1.1, an ECO on
-# release 1.0's routed database built in build/eco from the patches in eco/. ECO=1.2 is release
-# 1.2, an ECO on release 1.1's routed database built in build/eco12 from the patches in eco/1.2/
-# applied after release 1.1's. ECO=1.3 is release 1.3, spare cells added to release 1.2's routed
-# database in build/eco13, with release 1.2's RTL and netlist. ECO=1.4 is release 1.4, a metal
-# ECO on release 1.3's layout in build/eco14, whose RTL is release 1.2's with the patches in
-# eco/1.4/ applied after. Each earlier release is built as before.
-ECO ?=
-FLOW_VT_FLAVOURS := L SL
-ifeq ($(ECO),1.2)
-FLOW_RESULTS := build/eco12/flow
-DESIGN_JSON  := eco/1.2/design.json
-SYNTH_DIR    := build/eco12/synth
-VIEWS_DIR    := views/1.2
+# THRESHOLD FLAVOURS
+# The layout is placed, clocked and routed with LVT and SLVT cells. Its leakage recovery then
+# swaps cells with slack to RVT, so that stage and every session that reads the layout after it
+# read the RVT views too.
 FLOW_VT_FLAVOURS := L SL R
-else ifeq ($(ECO),1.3)
-FLOW_RESULTS := build/eco13/flow
-DESIGN_JSON  := eco/1.2/design.json
-SYNTH_DIR    := build/eco12/synth
-VIEWS_DIR    := views/1.3
-FLOW_VT_FLAVOURS := L SL R
-else ifeq ($(ECO),1.4)
-FLOW_RESULTS := build/eco14/flow
-DESIGN_JSON  := eco/1.4/design.json
-SYNTH_DIR    := build/eco14/synth
-VIEWS_DIR    := views/1.4
-FLOW_VT_FLAVOURS := L SL R
-else ifneq ($(ECO),)
-FLOW_RESULTS := build/eco/flow
-DESIGN_JSON  := eco/design.json
-SYNTH_DIR    := build/eco/synth
-VIEWS_DIR    := views/1.1
-endif
+EARLY_FLAVOURS := FLOW_VT_FLAVOURS="L SL"
 export FLOW_VT_FLAVOURS
 
 FLOW_RESULTS ?= build/flow
@@ -67,6 +39,48 @@ views: $(R)/views/kilauea_upt.lef $(R)/views/kilauea_upt_func.sdc $(R)/views/kil
 eco: $(R)/7_eco.odb
 
 FORCE:
+
+# BENCH COPY
+# The testbench, its reference model and its vectors stay as release 1.0 had them, and the
+# patches in eco/ bring them to the current RTL in release order. make applies them to a copy
+# in build/src, whose vector generator then writes the vectors from the patched model. The
+# unit benches run in the copy too, since their file lists name the RTL from the root.
+BENCH_SRC     := build/src
+BENCH_PATCHES := eco/bench.patch eco/1.4/bench.patch eco/2.0/bench.patch
+BENCH_SOURCES := rtl tb tests model
+
+.PHONY: bench-src context-bench end-sequence-check
+bench-src: $(BENCH_SRC)/patched
+
+build/src.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $$(find $(BENCH_SOURCES) -type f | sort) $(BENCH_PATCHES) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(BENCH_SRC)/patched: build/src.inputs
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r $(BENCH_SOURCES) $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_SRC) < $$patch || exit 1; done
+	cd $(BENCH_SRC) && python3 tests/cases/generate.py > generate.log
+	touch $@
+
+$(filter $(BENCH_SRC)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')): $(BENCH_SRC)/patched ;
+
+# The sign-off reads the bench copy and the synthesized netlist, which the layout stages do
+# not need, so finish builds both.
+finish: $(BENCH_SRC)/patched $(SYNTH_NETLIST)
+
+# The context manager's own bench checks the reset values of the burst copy, which the
+# ports cannot show.
+context-bench: $(BENCH_SRC)/patched
+	$(call run_unit_bench,$(BENCH_SRC),tests/unit/context/files.f,context_bench.log,CONTEXT BENCH PASS)
+
+# The end of a scan test as the specification orders it: the bench loads the APB slave and the
+# register file as a last scan load could leave them, ends the test with the core and APB
+# resets and reads back every word it wrote before.
+end-sequence-check: $(BENCH_SRC)/patched
+	$(call run_unit_bench,$(BENCH_SRC),tests/scan/end_sequence/files.f,end_sequence.log,END SEQUENCE PASS)
 
 # INPUT STAMPS
 # A stage reruns when the content of its inputs changes: each stamp holds their hashes and is
@@ -106,42 +120,45 @@ define extraction
 	@grep -E "^(worst slack|tns)" $(R)/logs/$(1)_report.log
 endef
 
-# RELEASE 1.0 STAGES
-ifeq ($(ECO),)
+# LAYOUT STAGES
+# After routing, the fill goes in, cells with slack are swapped to RVT, and the spare cells
+# take part of the fill. Each of the last three is extracted, since the next one times it.
 $(R)/1_floorplan.inputs: $(COMMON) flow/floorplan.tcl flow/scan.tcl $(FLOW_NETLIST)
 $(R)/2_pdn.inputs: $(COMMON) flow/pdn.tcl $(R)/1_floorplan.odb
 $(R)/3_place.inputs: $(COMMON) flow/place.tcl flow/scan.tcl $(R)/2_pdn.odb
 $(R)/4_cts.inputs: $(COMMON) flow/cts.tcl $(R)/3_place.odb
 $(R)/5_route.inputs: $(COMMON) flow/route.tcl $(R)/4_cts.odb
-$(R)/6_final.inputs: $(COMMON) flow/finish.tcl flow/extract.tcl flow/report.tcl scripts/merge_gds.py $(R)/5_route.odb
+$(R)/5_1_fill.inputs: $(COMMON) flow/fill.tcl flow/extract.tcl flow/report.tcl $(R)/5_route.odb
+$(R)/5_2_leakage.inputs: $(COMMON) flow/leakage_recovery.tcl flow/extract.tcl flow/report.tcl $(R)/5_1_fill.odb
+$(R)/6_final.inputs: $(COMMON) flow/spare_cells.tcl flow/spare_settings.tcl flow/eco_netlist.tcl \
+                     flow/extract.tcl flow/report.tcl scripts/merge_gds.py $(R)/5_2_leakage.odb
 
 $(R)/1_floorplan.odb: $(R)/1_floorplan.inputs
-	$(call stage,floorplan,1_floorplan)
+	$(call stage,floorplan,1_floorplan,$(EARLY_FLAVOURS))
 
 $(R)/2_pdn.odb: $(R)/2_pdn.inputs
-	$(call stage,pdn,2_pdn)
+	$(call stage,pdn,2_pdn,$(EARLY_FLAVOURS))
 
 $(R)/3_place.odb: $(R)/3_place.inputs
-	$(call stage,place,3_place)
+	$(call stage,place,3_place,$(EARLY_FLAVOURS))
 
 $(R)/4_cts.odb: $(R)/4_cts.inputs
-	$(call stage,cts,4_cts)
+	$(call stage,cts,4_cts,$(EARLY_FLAVOURS))
 
 $(R)/5_route.odb: $(R)/5_route.inputs
-	$(call stage,route,5_route)
+	$(call stage,route,5_route,$(EARLY_FLAVOURS))
+
+$(R)/5_1_fill.odb: $(R)/5_1_fill.inputs
+	$(call stage,fill,5_1_fill,$(EARLY_FLAVOURS))
+	$(call extraction,5_1_fill)
+
+$(R)/5_2_leakage.odb: $(R)/5_2_leakage.inputs
+	$(call stage,leakage_recovery,5_2_leakage)
+	$(call extraction,5_2_leakage)
 
 $(R)/6_final.odb: $(R)/6_final.inputs
-	$(call stage,finish,6_final)
+	$(call stage,spare_cells,6_final)
 	$(call extraction,6_final)
-else ifeq ($(ECO),1.2)
-include eco/1.2/eco.mk
-else ifeq ($(ECO),1.3)
-include eco/1.3/eco.mk
-else ifeq ($(ECO),1.4)
-include eco/1.4/eco.mk
-else
-include eco/eco.mk
-endif
 
 $(R)/6_final.gds: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/merge_gds.py $(R)/6_final.def $@
@@ -183,7 +200,7 @@ $(R)/7_eco.odb: $(R)/7_eco.inputs
 	$(call extraction,7_eco)
 
 # CHECKS AND PICTURES
-CHECK_STAGES ?= $(if $(ECO),6_final,1_floorplan 3_place)
+CHECK_STAGES ?= 1_floorplan 3_place 6_final
 check-floorplan: $(foreach stage,$(CHECK_STAGES),$(R)/$(stage).odb)
 	for stage in $(CHECK_STAGES); do CHECK_STAGE=$$stage $(PNR) -exit scripts/check_floorplan.tcl || exit 1; done
 
@@ -211,8 +228,8 @@ clock-report: $(R)/$(REPORT_STAGE).odb
 endif
 
 # SPARE CELLS
-# The spare report reads the layout and the cluster plan that the ECO wrote beside it. A report
-# that finds a fault is still written and printed.
+# The spare report reads the layout and the cluster plan that the spare stage wrote beside it.
+# A report that finds a fault is still written and printed.
 SPARE_STAGE ?= 6_final
 .PHONY: spare-report
 spare-report: $(R)/$(SPARE_STAGE).odb scripts/spare_report.tcl
@@ -261,14 +278,12 @@ path-report: $(R)/6_final.odb
 vt-mix: $(R)/6_final.odb
 	$(PYTHON_EXE) scripts/vt_mix.py $(R)/6_final.def
 
-# A later release's picture marks the cells that its ECO added to the release before.
-# Release 1.3's added cells are its spares. Release 1.4 adds none and marks the spares it uses.
-RELEASE := $(if $(ECO),$(if $(filter 1.2 1.3 1.4,$(ECO)),$(ECO),1.1),1.0)
+# The picture marks the spare cells, which are those that the last stage added.
 LAYOUT_DEF ?= $(R)/6_final.def
-LAYOUT_PNG ?= doc/figures/layout$(if $(ECO),_$(RELEASE)).png
-LAYOUT_START_DEF ?= $(if $(filter-out 1.4,$(ECO)),$(if $(filter 1.3,$(ECO)),build/eco12/flow,$(if $(filter 1.2,$(ECO)),build/eco/flow,build/flow))/6_final.def)
-LAYOUT_ECO_LABEL ?= $(if $(filter 1.4,$(ECO)),spare used by the fix,$(if $(filter 1.3,$(ECO)),spare cell,ECO cell))
-LAYOUT_MARK_CELLS ?= $(if $(filter 1.4,$(ECO)),$(SPARE_USED))
+LAYOUT_PNG ?= doc/figures/layout.png
+LAYOUT_START_DEF ?= $(R)/5_2_leakage.def
+LAYOUT_ECO_LABEL ?= spare cell
+LAYOUT_MARK_CELLS ?=
 picture:
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) LAYOUT_START_DEF=$(LAYOUT_START_DEF) LAYOUT_ECO_LABEL="$(LAYOUT_ECO_LABEL)" \
 	  LAYOUT_MARK_CELLS="$(LAYOUT_MARK_CELLS)" $(PYTHON_EXE) scripts/layout_picture.py

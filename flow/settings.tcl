@@ -6,8 +6,8 @@ set sdc_file     $::env(FLOW_SDC)
 set design_top   kilauea_upt
 
 # THRESHOLD FLAVOURS
-# Release 1.2 swaps cells with slack to RVT, so its sessions read the RVT views in full and
-# lift the ban below. Releases 1.0 and 1.1 read L and SL only.
+# Leakage recovery swaps cells with slack to RVT, so it and every later session read the RVT
+# views in full and lift the ban below. The stages up to the fill read L and SL only.
 set vt_flavours [expr {[info exists ::env(FLOW_VT_FLAVOURS)] ? $::env(FLOW_VT_FLAVOURS) : {L SL}}]
 set rvt_cells [expr {"R" in $vt_flavours}]
 
@@ -27,8 +27,8 @@ set macro_libs [list \
   $platform_dir/lib/NLDM/fakeram7_256x32.lib]
 
 # LIBRARIES BY CORNER
-# Releases 1.0 and 1.1 read only the buffer library of RVT: the SDC's port driver is
-# BUFx4_ASAP7_75t_R. Its cells are barred from the layout below.
+# The stages up to the fill read only the buffer library of RVT: the SDC's port driver is
+# BUFx4_ASAP7_75t_R. Its cells are barred from those stages below.
 foreach corner {ss ff tt} {
   set kit_corner [string toupper $corner]
   set corner_libs($corner) [concat \

@@ -1,5 +1,5 @@
 # SPARE CELLS
-# Release 1.3 places clusters of spare cells in the fill of release 1.2's layout. Each cluster
+# The spare stage places clusters of spare cells in the fill of the routed layout. Each cluster
 # holds the mix below in LVT, the flavour that synthesis maps to, so that a spare can join the
 # LMS update's and the carrier's paths. Clusters beside the macro ports also hold hold buffers.
 set spare_logic_mix {

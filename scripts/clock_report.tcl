@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
   puts $line
 }
 # SPARE FLOPS
-# Each spare flop's leaf net and arrival. Releases without spares print the header alone.
+# Each spare flop's leaf net and arrival. A layout without spares prints the header alone.
 puts $report ""
 set line [format "%-18s %-6s %-28s %9s %9s" "spare flop" corner "leaf net" "min ps" "max ps"]
 puts $report $line

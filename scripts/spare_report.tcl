@@ -295,7 +295,7 @@ foreach x $logic_x y $logic_y {
 
 # REGIONS
 # A cluster's region is the unit that holds most of the cells whose nearest cluster it is, as
-# in the ECO stage.
+# in the spare stage.
 set votes [dict create]
 foreach unit $logic_unit cluster $nearest_cluster {
   if {$unit ne "top" && $cluster >= 0} {

@@ -10,5 +10,5 @@ check_placement -verbose
 check_supplies
 
 # FINAL DATABASE
-save_stage 6_final
-write_verilog $results_dir/6_final.v
+save_stage 5_1_fill
+write_verilog $results_dir/5_1_fill.v

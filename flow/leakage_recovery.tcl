@@ -1,19 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # SWAP MARGINS
-# The router reads release 1.1 below sign-off, by 10.6 ps on setup (+26.1 against +36.7 ps) and by
-# 0.7 ps on hold (+8.3 against +9.0 ps). Swapped cells keep 50 ps of setup at SS and 10 ps of hold
-# at FF, so their paths stay above sign-off's worst ones even where the timers disagree as much the
-# other way.
+# On this block the router has read the worst setup about 11 ps and the worst hold about 1 ps
+# below the sign-off. Swapped cells keep 50 ps of setup at SS and 10 ps of hold at FF, so their
+# paths stay above the sign-off's worst ones even where the timers disagree as much the other way.
 set vt_setup_margin 50.0
 set vt_hold_margin  10.0
 
-# The ECO's ceiling on resized cells, set before its first run, bounds the swap. Cells go in by
-# leakage saved per picosecond of added delay, so those left out save least.
-set vt_swap_limit 50000
-
-# FROM-STAGE AND ITS PARASITICS
-set from [expr {[info exists ::env(ECO_VT_FROM)] ? $::env(ECO_VT_FROM) : "eco_2_repair"}]
+# ROUTED LAYOUT AND ITS PARASITICS
+set from 5_1_fill
 set ::clock_tree_built 1
 load_stage $from
 set_propagated_clock [all_clocks]
@@ -25,7 +20,7 @@ foreach corner $flow_corners {
 # read_db brings only the libraries that the database was written with, so the RVT LEF is
 # read into it here. Its Liberty is read by setup.tcl where FLOW_VT_FLAVOURS names R.
 if {!$rvt_cells} {
-  error "vt swap: FLOW_VT_FLAVOURS does not name R"
+  error "leakage recovery: FLOW_VT_FLAVOURS does not name R"
 }
 set db [ord::get_db]
 set rvt_lef [lsearch -inline $cell_lefs *_R_1x_*]
@@ -33,7 +28,7 @@ if {[$db findLib [file rootname [file tail $rvt_lef]]] eq "NULL"} {
   read_lef $rvt_lef
 }
 if {[$db findMaster INVx1_ASAP7_75t_R] eq "NULL"} {
-  error "vt swap: no RVT masters in the database after reading $rvt_lef"
+  error "leakage recovery: no RVT masters in the database after reading $rvt_lef"
 }
 
 # FIGURES BEFORE
@@ -50,7 +45,7 @@ set hold_before [worst_slack -min -corner ff]
 set leakage_before [leakage ss]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-puts [format "vt swap: before, setup %.1f ps at SS, hold %.1f ps at FF, leakage %.4f mW at SS" \
+puts [format "leakage recovery: before, setup %.1f ps at SS, hold %.1f ps at FF, leakage %.4f mW at SS" \
   $setup_before $hold_before [expr {$leakage_before * 1e3}]]
 
 # CLOCK ARRIVALS, PLACES AND WIRES BEFORE
@@ -80,7 +75,7 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
     if {$port eq "NULL"} {
-      error "vt swap: clock source [get_full_name $source] is not a port"
+      error "leakage recovery: clock source [get_full_name $source] is not a port"
     }
     lappend nets [$port getNet]
   }
@@ -120,7 +115,7 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "vt swap: [dict size $clock_cells] cells in the clock network"
+puts "leakage recovery: [dict size $clock_cells] cells in the clock network"
 
 # CANDIDATES
 # Scan flops are swapped too. The RVT scan flop loads its clock leaf 3% less (SDFHx1 CLK 0.448 fF
@@ -182,7 +177,7 @@ foreach inst [$block getInsts] {
   }
   lappend candidates $inst
 }
-puts "vt swap: [llength $candidates] candidates, passed by: $excluded"
+puts "leakage recovery: [llength $candidates] candidates, passed by: $excluded"
 
 # SLACK THROUGH A CELL
 # Every path through a combinational cell leaves it by an output, so the outputs give the cell's
@@ -304,7 +299,7 @@ proc take_back {insts} {
       incr ::reverted
     }
   }
-  error "vt swap: swapped cells still under a margin after 40 passes"
+  error "leakage recovery: swapped cells still under a margin after 40 passes"
 }
 
 set swapped [dict create]
@@ -313,13 +308,9 @@ set batch_size 2500
 set round 0
 for {set first 0} {$first < [llength $order]} {incr first $batch_size} {
   incr round
-  set room [expr {$vt_swap_limit - [dict size $swapped]}]
-  if {$room <= 0} {
-    break
-  }
   set taken {}
   foreach inst [lrange $order $first [expr {$first + $batch_size - 1}]] {
-    if {[llength $taken] < $room && [lindex [cell_slack $inst] 0] - [dict get $cost $inst] >= $vt_setup_margin} {
+    if {[lindex [cell_slack $inst] 0] - [dict get $cost $inst] >= $vt_setup_margin} {
       lappend taken $inst
     }
   }
@@ -329,10 +320,10 @@ for {set first 0} {$first < [llength $order]} {incr first $batch_size} {
   }
   set before_back $reverted
   take_back $taken
-  puts "vt swap: round $round, [llength $taken] cells swapped, [expr {$reverted - $before_back}] back to LVT"
+  puts "leakage recovery: round $round, [llength $taken] cells swapped, [expr {$reverted - $before_back}] back to LVT"
 }
 take_back [dict keys $swapped]
-puts "vt swap: [dict size $swapped] cells swapped, $reverted taken back"
+puts "leakage recovery: [dict size $swapped] cells swapped, $reverted taken back"
 
 # FIGURES AFTER
 set setup_after [worst_slack -max -corner ss]
@@ -363,7 +354,6 @@ set lines [list \
   [format "%-28s %10s" "Margin, setup at SS" [format "%.1f ps" $vt_setup_margin]] \
   [format "%-28s %10s" "Margin, hold at FF" [format "%.1f ps" $vt_hold_margin]] \
   [format "%-28s %10d" "Candidates" [llength $candidates]] \
-  [format "%-28s %10d" "Ceiling on swapped cells" $vt_swap_limit] \
   [format "%-28s %10d" "Taken back in the rounds" $reverted]]
 dict for {kind count} $kinds {
   lappend lines [format "%-28s %10d" "Swapped, $kind" $count]
@@ -386,19 +376,19 @@ foreach {family count} [lsort -stride 2 -index 1 -integer -decreasing $families]
 if {$line ne ""} {
   lappend lines $line
 }
-set record [open $results_dir/vt_swap.txt w]
+set record [open $results_dir/leakage_recovery.txt w]
 foreach line $lines {
-  puts "vt swap: $line"
+  puts "leakage recovery: $line"
   puts $record $line
 }
 close $record
 
 # CHECKS
 if {$setup_after < $setup_before - 0.5} {
-  error [format "vt swap: worst setup at SS fell from %.1f to %.1f ps" $setup_before $setup_after]
+  error [format "leakage recovery: worst setup at SS fell from %.1f to %.1f ps" $setup_before $setup_after]
 }
 if {$hold_after < $hold_before} {
-  error [format "vt swap: worst hold at FF fell from %.1f to %.1f ps" $hold_before $hold_after]
+  error [format "leakage recovery: worst hold at FF fell from %.1f to %.1f ps" $hold_before $hold_after]
 }
 
 # A swapped cell without Liberty at every corner would drop its arcs from timing unseen.
@@ -407,13 +397,13 @@ dict for {inst lvt} $swapped {
   set master [[$inst getMaster] getName]
   set lib_cell [get_property [get_cells [$inst getName]] liberty_cell]
   if {$lib_cell eq "" || [get_name $lib_cell] ne $master} {
-    error "vt swap: [$inst getName] ($master) has no Liberty cell"
+    error "leakage recovery: [$inst getName] ($master) has no Liberty cell"
   }
   dict set masters $master 1
 }
 foreach master [dict keys $masters] {
   if {![in_every_corner $master]} {
-    error "vt swap: $master is missing from the Liberty of a corner"
+    error "leakage recovery: $master is missing from the Liberty of a corner"
   }
 }
 
@@ -428,26 +418,26 @@ foreach pin $clock_pins {late early} $clock_arrivals {
     }
   }
 }
-puts [format "vt swap: largest clock arrival move %.2f ps" $clock_move]
+puts [format "leakage recovery: largest clock arrival move %.2f ps" $clock_move]
 if {$clock_move > $clock_move_limit} {
-  error [format "vt swap: a clock arrival moved by %.2f ps, more than %.1f ps" $clock_move $clock_move_limit]
+  error [format "leakage recovery: a clock arrival moved by %.2f ps, more than %.1f ps" $clock_move $clock_move_limit]
 }
 
 # Masters of the same size swap in place, and no wire is touched.
 if {[llength [$block getInsts]] != [dict size $places]} {
-  error "vt swap: the cell count changed"
+  error "leakage recovery: the cell count changed"
 }
 dict for {inst place} $places {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
-    error "vt swap: [$inst getName] moved"
+    error "leakage recovery: [$inst getName] moved"
   }
 }
 dict for {net shape} $wires {
   if {[$net getWire] eq "NULL" || [list [[$net getWire] count] [[$net getWire] getLength]] ne $shape} {
-    error "vt swap: the wire of [$net getName] changed"
+    error "leakage recovery: the wire of [$net getName] changed"
   }
 }
-puts "vt swap: [dict size $places] cells in place, [dict size $wires] wires unchanged"
+puts "leakage recovery: [dict size $places] cells in place, [dict size $wires] wires unchanged"
 
-save_stage 6_final
-write_verilog $results_dir/6_final.v
+save_stage 5_2_leakage
+write_verilog $results_dir/5_2_leakage.v

@@ -2,12 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco_netlist.tcl]
 source [file join [file dirname [info script]] spare_settings.tcl]
 
-# START
-# Release 1.2's routed database as make builds it. No start cell moves, changes or goes, and
-# the spares take the place of fill only.
+# ROUTED LAYOUT
+# The layout after leakage recovery. None of its cells moves, changes or goes, and the spares
+# take the place of fill only.
 set ::clock_tree_built 1
-read_db $::env(ECO_START)
-read_constraints
+load_stage 5_2_leakage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
@@ -725,7 +724,7 @@ check_placement -verbose
 # ROUTING
 # Only the tie nets are new. The leaves keep their wires, and the router adds the flops' pins.
 global_route -end_incremental
-detailed_route -output_drc $results_dir/logs/eco_spare_cells_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $results_dir/logs/spare_cells_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas
 filler_placement $fill_cells
 global_connect
@@ -733,6 +732,6 @@ check_placement -verbose
 check_supplies
 
 report_eco_counts
-write_chain_record $::env(ECO_CHAIN_RECORD)
+write_chain_record $results_dir/scan_chains.txt
 save_stage 6_final
 write_verilog $results_dir/6_final.v
