@@ -56,7 +56,9 @@ foreach lane {0 1 2 3} {
 
 # APB TO CORE
 # The request toggle, the echo of a core reset and the APB domain's own reset are levels into
-# two-flop synchronizers in the core, bounded by one core period.
+# two-flop synchronizers in the core, bounded by one core period. The APB side clears its request
+# an APB period after its reset rises, and releases the echo three APB periods after clearing
+# the request, so the core sees each order with the bound to spare.
 set_max_delay $core_period -ignore_clock_latency -from [launched_by apb_clk {*request$* *reset_echo* *hold_reset*}] -to [get_clocks core_clk]
 set_false_path -hold -from [launched_by apb_clk {*request$* *reset_echo* *hold_reset*}] -to [get_clocks core_clk]
 
@@ -66,9 +68,12 @@ set_max_delay $core_period -ignore_clock_latency -from [launched_by apb_clk {*re
 set_false_path -hold -from [launched_by apb_clk {*request_address* *request_data* *request_write*}] -to [get_clocks core_clk]
 
 # CORE TO APB
-# The acknowledge toggle and the core reset share one synchronizer on the APB clock, bounded by one
-# APB period.
-set_max_delay $apb_period -ignore_clock_latency -from [launched_by core_clk {*ack$* *hold_reset*}] -to [get_clocks apb_clk]
+# The acknowledge toggle and the core reset pass separate synchronizer flops on the APB clock, and
+# the APB side must see the reset first. The core clears the acknowledge 17 core cycles into a
+# reset, so a bound of three core periods on each keeps that order by 14 ns, and keeps the echo
+# of one core reset ahead of the next.
+set order_bound [expr {3 * $core_period}]
+set_max_delay $order_bound -ignore_clock_latency -from [launched_by core_clk {*ack$* *hold_reset*}] -to [get_clocks apb_clk]
 set_false_path -hold -from [launched_by core_clk {*ack$* *hold_reset*}] -to [get_clocks apb_clk]
 
 # Read data and the error flag are held while the acknowledge is steady, and the APB side takes

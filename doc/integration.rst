@@ -470,7 +470,7 @@ asserted. To keep the contexts, the test ends in this order (specification,
 Macros in a scan test):
 
 1. ``core_rst_n`` and ``apb_rst_n`` are asserted with ``scan_en`` low, for
-   at least three edges of ``core_clk`` and of ``apb_clk``, so that the
+   at least four edges of ``core_clk`` and of ``apb_clk``, so that the
    synchronized core reset holds every ``ce`` low and the APB slave drops
    any request that the last scan load left in it.
 2. ``test_mode`` falls.

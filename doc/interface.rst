@@ -60,10 +60,14 @@ of the burst, preamble included.
 
 APB follows AMBA APB with wait states. Addresses are byte addresses of 32-bit
 registers. ``apb_pready`` is a register, low in the first cycle of every
-access phase, and an access takes about four APB cycles. An access that its
-master abandons, by dropping ``apb_psel`` or ``apb_penable`` before
-``apb_pready``, gets no answer, and the next access is answered only with its
-own response.
+access phase, and an access takes about four APB cycles. The APB master must
+be reset by ``apb_rst_n`` and drop any access while the pin is asserted. An
+access that its master abandons, by dropping ``apb_psel`` or ``apb_penable``
+before ``apb_pready``, gets no answer. It is performed if the bus interface
+had already passed it to the core, and not otherwise, so software reads back
+any register that such an access may have written. The next access waits
+for the abandoned one to be performed or dropped, and is answered only with
+its own response.
 
 ``test_mode`` also holds the CE pin of every macro low, so the contexts are
 kept through a scan test that ends with the core and APB resets asserted
@@ -113,8 +117,8 @@ burst's first symbol leaves the ingress ``GRANT_LEAD`` edges after edge 1.
 Register map
 ------------
 
-Every register is 32 bits wide. Bits not listed read 0 and are ignored on
-write. An access ends in ``apb_pslverr`` if its address is not listed or not
+Every register is 32 bits wide. Bits not listed read 0 and, but for
+SRAM_COMMAND, are ignored on write. An access ends in ``apb_pslverr`` if its address is not listed or not
 a multiple of 4, if it writes a read-only register, if it writes
 SRAM_SELECT, SRAM_WDATA0 to 3 or SRAM_COMMAND while the indirect access is
 busy, or if it writes SRAM_COMMAND with a value other than 1 or 2 or with a
@@ -257,7 +261,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` pass through reset synchronizers that assert
-within three edges of the pin and release about 36 edges after the pin is
+within three edges of the pin, or four if the pin meets the setup window of
+the first plain stage, and release at the 37th or 38th edge after the pin is
 released. Every register
 resets synchronously. The lane resets are synchronous to their lane clocks.
 
@@ -272,9 +277,11 @@ Reset alone          Effect                                              In the 
                      ``sb_abort``, its write-back is not done, no
                      macro is accessed in the reset cycles and the
                      memories keep their contents, as do the indirect
-                     access registers. An APB access in
-                     flight or started during the reset ends in
-                     ``apb_pslverr`` at once and is never performed.
+                     access registers. An indirect command that has
+                     not reached its macro is dropped, and
+                     SRAM_COMMAND reads 0. An APB access in flight or
+                     started during the reset ends in ``apb_pslverr``
+                     at once and is never performed.
 ``apb_rst_n``        Only the bus interface and its half of the          An access completes normally and sees
                      handshake are cleared. An access in flight is       the written configuration. An access
                      abandoned and not performed unless the core had     started while the synchronizer is still

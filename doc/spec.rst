@@ -380,25 +380,30 @@ another, the second is launched after the first by more than the bound that
 the constraints put on each crossing. ``make crossing-order`` reports the
 margin of each pair at SS and FF on the routed layout.
 
-====================================  ============================  ==========  =====
+====================================  ============================  ==========  ======
 First change, then second             How the second is held back   Lead        Bound
-====================================  ============================  ==========  =====
-Core reset, acknowledge cleared       the core clears ``ack`` once  16 core     10 ns
-(into ``apb_clk``)                    the reset has been asserted   cycles
-                                      16 cycles in a row
+====================================  ============================  ==========  ======
+Core reset, acknowledge cleared       the core clears ``ack`` in    17 core     3 ns
+(into ``apb_clk``)                    the 17th cycle of the reset,  cycles
+                                      after 16 asserted in a row
 APB reset, request cleared            the APB side clears its       1 APB       1 ns
 (into ``core_clk``)                   request at the edge after     period
                                       its reset rises
-Request cleared, echo released        the echo stays high while     2 APB       1 ns
+Request cleared, echo released        the echo stays high while     3 APB       1 ns
 (into ``core_clk``)                   the APB side sees the core    periods
-                                      reset, at least 33 ns
+                                      reset, 30 or 40 ns
+Echo of one core reset, start of      the core reset lasts at       33 core     3 ns
+the next (round trip)                 least 33 cycles, the echo     cycles      and
+                                      follows within three APB                  1 ns
+                                      periods and the two bounds
 Lane reset, write pointer cleared     the pointer is cleared at     1 lane      1 ns
 (into ``core_clk``)                   the lane edge after the       period
                                       reset state rises
-====================================  ============================  ==========  =====
+====================================  ============================  ==========  ======
 
-The first row holds for an APB period of 10 ns. A slower APB clock would need
-a longer wait before the core clears its acknowledge.
+The core to APB bound of 3 ns is tighter than the APB period so that the
+round trip of the fourth row fits inside the shortest core reset. The first
+row holds for an APB period of up to 14 ns.
 
 Clock gates
 -----------
@@ -411,7 +416,7 @@ word per 2 ns, and a gated reader would let a 16-word buffer overflow after
 about 16 ns of idle time. The gates are the integrated clock gates of the kit,
 with the test enable driven by ``test_mode``.
 
-From release 1.2 each SRAM macro has a gate of its own (``u_cg_ctx0`` to
+Each SRAM macro has a gate of its own (``u_cg_ctx0`` to
 ``u_cg_ctx3``, ``u_cg_err``, ``u_cg_slip``), enabled by the macro's chip
 enable ``ce``, so a macro sees a clock edge only in the cycles in which it is
 read or written. ``ce`` is the command register ANDed with the inverted core
@@ -423,10 +428,10 @@ The rule for gate enables is:
 * A gate in front of a macro takes the macro's ``ce`` alone, with no OR. A
   macro has no reset and must see no edge in a reset cycle.
 
-Each macro gate stands in place of the macro's own clock buffer beside its
-pin, on the same tree net, and is sized so that the macro's clock arrives
-where it did without the gate. Releases 1.0 and 1.1 clock the macros
-ungated.
+The clock tree step places each macro gate beside the macro's clock pin, on
+the tree net that feeds the nearest register leaf buffer outside the unit
+gates, and sizes it so that the macro's clock arrives with that leaf's
+registers.
 
 Elastic buffer
 --------------
@@ -465,7 +470,8 @@ with asynchronous set and clear, two plain stages, and a hold counter of 32
 cycles. The plain stages make assertion land on a clock edge as well as
 release, and all registers and macro enables of the domain see the reset in
 the same cycle. The synchronized reset rises at the third edge after the pin
-falls. It falls at the 37th edge after the pin rises, or the 38th if the
+falls, or the fourth if the fall meets the setup window of the first plain
+stage. It falls at the 37th edge after the pin rises, or the 38th if the
 release meets the recovery window of the first stage. A pulse of any length
 gives the full hold. The hold is longer than the 26-cycle pipeline from the
 ingress output to the pins, which is flushed while the gates are held open by
@@ -931,7 +937,7 @@ because the capture cycles run with ``scan_en`` low.
 so that it never cuts a macro access short. The test ends in this order:
 
 1. ``core_rst_n`` and ``apb_rst_n`` are asserted with ``scan_en`` low, and at
-   least three edges of ``core_clk`` and of ``apb_clk`` pass, so that both
+   least four edges of ``core_clk`` and of ``apb_clk`` pass, so that both
    synchronized resets are high.
 2. ``test_mode`` falls.
 3. ``core_rst_n`` and ``apb_rst_n`` are released.

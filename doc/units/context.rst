@@ -249,18 +249,19 @@ levels differ and all of the following hold:
 * it is out of reset,
 * the APB reset is not seen,
 * the echo is low,
-* since its own reset began, it has seen the APB reset or the echo.
+* since the last cycle of its own reset, it has seen the APB reset or the
+  echo.
 
 The last rule keeps a request that was made before the APB side saw a core
 reset from being served after it. The APB reset clears the core's
-acknowledge level at once. A core reset clears it once the reset has been
-asserted for 16 core cycles in a row, so that the APB side sees the reset
-first. Both sides then come back to level 0.
+acknowledge level at once. A core reset clears it in its 17th cycle, after
+16 cycles asserted in a row, so that the APB side sees the reset first. Both
+sides then come back to level 0.
 
-The rules assume that the core reset lasts longer than one APB period, so
-that the APB side always sees it. The reset synchronizer holds it for at
-least 33 core cycles, against 10 ns of APB period. If the APB side missed it,
-its access would wait for ever.
+The rules assume that the core reset lasts at least 17 core cycles, so that
+the acknowledge is cleared, and longer than the round trip of the echo, so
+that the echo of one reset is gone before the next one's last cycle. The
+reset synchronizer holds it for at least 33 core cycles.
 
 Resets
 ------
