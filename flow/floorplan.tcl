@@ -39,13 +39,17 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2.0)}]
+
+# OUTLINE
+# The outline was frozen with the RTL of release 1.0, at 53% utilization of its netlist and an
+# aspect of 1.5. The RTL has grown since by 0.7% of cell area, which the frozen outline takes.
+set core_rows $frozen_core_rows
+set core_sites $frozen_core_sites
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

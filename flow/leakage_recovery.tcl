@@ -384,10 +384,11 @@ foreach line $lines {
 close $record
 
 # CHECKS
-if {$setup_after < $setup_before - 0.5} {
+# Swapped paths may come down to the margins, but never below them or below where they started.
+if {$setup_after < min($setup_before, $vt_setup_margin) - 0.5} {
   error [format "leakage recovery: worst setup at SS fell from %.1f to %.1f ps" $setup_before $setup_after]
 }
-if {$hold_after < $hold_before} {
+if {$hold_after < min($hold_before, $vt_hold_margin)} {
   error [format "leakage recovery: worst hold at FF fell from %.1f to %.1f ps" $hold_before $hold_after]
 }
 

@@ -68,6 +68,8 @@ set thread_count $::env(FLOW_THREADS)
 set site_name        asap7sc7p5t
 set core_utilization 0.53
 set core_aspect      1.5
+set frozen_core_rows  526    ;# 142.02 um
+set frozen_core_sites 3946   ;# 213.08 um
 set core_margin      2.16
 set macro_halo       2.0
 set ctx_channel      20.0
