@@ -99,32 +99,34 @@
   "bench": {
     "top": "tb",
     "files": [
-      "tb/upt_tb_pkg.sv",
-      "tb/upt_tb.sv",
-      "tb/models/fakeram_256x128.v",
-      "tb/models/fakeram7_256x32.v",
-      "tb/models/upt_kit_cells.v"
+      "build/src/tb/upt_tb_pkg.sv",
+      "build/src/tb/upt_tb.sv",
+      "build/src/tb/models/fakeram_256x128.v",
+      "build/src/tb/models/fakeram7_256x32.v",
+      "build/src/tb/models/upt_kit_cells.v"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=drift",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=lane_reset",
-      "+test=back_to_back",
-      "+test=apb_collisions",
-      "+test=grant_errors",
-      "+test=review",
-      "+test=preamble"
+      "+test=workload +vectors=build/src/tests/cases",
+      "+test=drift +vectors=build/src/tests/cases",
+      "+test=core_reset +vectors=build/src/tests/cases",
+      "+test=apb_reset +vectors=build/src/tests/cases",
+      "+test=lane_reset +vectors=build/src/tests/cases",
+      "+test=back_to_back +vectors=build/src/tests/cases",
+      "+test=apb_collisions +vectors=build/src/tests/cases",
+      "+test=grant_errors +vectors=build/src/tests/cases",
+      "+test=review +vectors=build/src/tests/cases",
+      "+test=preamble +vectors=build/src/tests/cases",
+      "+test=config_edges +vectors=build/src/tests/cases",
+      "+test=config_bursts +vectors=build/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/kilauea_model/top.py",
+  "model": "build/src/model/kilauea_model/top.py",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32"
