@@ -4,9 +4,9 @@
 ifndef CI_STEPS
 
 CI_DIR := build/ci
-CI_FIRST_STEPS := ci-bench-copy-1.2 ci-src-1.4
-CI_PARALLEL_STEPS := ci-function ci-function-eco ci-function-1.2 ci-function-1.4
-CI_LAST_STEPS := ci-design-1.3 ci-context-eco ci-reset ci-reset-eco ci-reset-1.2 ci-reset-1.4 ci-end-sequence-1.4 ci-place ci-equivalence ci-early ci-floorplan ci-scan
+CI_FIRST_STEPS := ci-src
+CI_PARALLEL_STEPS := ci-function ci-place
+CI_LAST_STEPS := ci-context ci-reset ci-end-sequence ci-equivalence ci-early ci-floorplan ci-scan
 CI_STEPS := $(CI_FIRST_STEPS) $(CI_PARALLEL_STEPS) $(CI_LAST_STEPS)
 CI_MAKE := $(MAKE) --no-print-directory -f Makefile -f .ci/ci.mk
 
@@ -15,8 +15,8 @@ CI_FLOW := $(CI_DIR)/flow
 
 .PHONY: ci $(CI_STEPS)
 
-# The releases' function steps run side by side, each with its own log, once the patched copies
-# are built, at 14 threads in all.
+# The function step and the placement run side by side, each with its own log, once the bench
+# copy is built, at 14 threads in all.
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_FIRST_STEPS); do \
@@ -39,56 +39,24 @@ ci:
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
+# The bench, its model and its vectors are the patched copy that make bench-src writes.
+ci-src:
+	$(CI_MAKE) bench-src
+
 ci-function:
-	signoff run signoff/kilauea_upt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 4
+	signoff run signoff/kilauea_upt.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j 8
 
-# Release 1.1's RTL and bench are the patched copy that make ECO=1 eco-src writes.
-ci-function-eco:
-	$(CI_MAKE) eco-src ECO=1
-	signoff run signoff/kilauea_upt_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_eco -j 4
+ci-place:
+	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW) FLOW_THREADS=6
 
-# Release 1.2's copy is built after release 1.1's, and make fails where its testbench, model
-# or vectors differ from release 1.1's copy.
-ci-bench-copy-1.2:
-	$(CI_MAKE) eco-src ECO=1.2
-	$(CI_MAKE) bench-copy-check ECO=1.2
-
-ci-function-1.2:
-	signoff run signoff/kilauea_upt_1.2.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.2 -j 4
-
-# Release 1.3 has release 1.2's RTL, bench and vectors, so its bench, coverage and mutant runs
-# are those of ci-function-1.2. Its own configuration is checked against the lock and its design.
-ci-design-1.3:
-	signoff run signoff/kilauea_upt_1.3.toml --only lock,design --out $(CI_DIR)/design_1.3 -j 2
-
-# Release 1.4's RTL and bench are its own patched copy, with the test-mode window in one run.
-# The copy is built before the function steps start, since they run side by side.
-ci-src-1.4:
-	$(CI_MAKE) eco-src ECO=1.4
-
-ci-function-1.4:
-	signoff run signoff/kilauea_upt_1.4.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_1.4 -j 2
-
-ci-context-eco:
-	$(CI_MAKE) context-bench ECO=1
+ci-context:
+	$(CI_MAKE) context-bench
 
 ci-reset:
 	$(CI_MAKE) reset-check-rtl
 
-ci-reset-eco:
-	$(CI_MAKE) reset-check-rtl ECO=1
-
-ci-reset-1.2:
-	$(CI_MAKE) reset-check-rtl ECO=1.2
-
-ci-reset-1.4:
-	$(CI_MAKE) reset-check-rtl ECO=1.4
-
-ci-end-sequence-1.4:
-	$(CI_MAKE) end-sequence-check ECO=1.4
-
-ci-place:
-	$(CI_MAKE) place FLOW_RESULTS=$(CI_FLOW)
+ci-end-sequence:
+	$(CI_MAKE) end-sequence-check
 
 ci-equivalence:
 	$(CI_MAKE) equivalence-placed PLACED_NETLIST=$(CI_FLOW)/3_place.v
@@ -97,7 +65,7 @@ ci-early:
 	signoff run signoff/kilauea_upt.toml --early $(CI_FLOW)/3_place.def --out $(CI_DIR)/early -j 4
 
 ci-floorplan:
-	$(CI_MAKE) check-floorplan FLOW_RESULTS=$(CI_FLOW)
+	$(CI_MAKE) check-floorplan FLOW_RESULTS=$(CI_FLOW) CHECK_STAGES="1_floorplan 3_place"
 
 ci-scan:
 	$(CI_MAKE) scan-check SCAN_NETLIST=$(CI_FLOW)/3_place.v

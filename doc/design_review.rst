@@ -593,3 +593,142 @@ the design as built. That review came after the ECO's first sign-off run
      - Release 1.4's function step runs at two threads and release 1.3's
        design step after the parallel steps, 14 threads in all.
      - ``.ci/run``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of release 1.4's function with three faults of
+the register interface mended (specification, Ordered crossings; interface
+specification, Register map and Resets). Rows N1 to N3 are the faults as the
+request for the release gave them, each with its failing case. A fresh
+reviewer, who had no part in the design, then worked cases through the
+changed plan with a behavioural simulation of the APB slave, the register
+file and both reset synchronizers, with wire delays on every crossing and no
+metastability model. Rows N4 to N14 are its findings. That review came after
+the RTL mends were written and before the layout's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - SRAM_COMMAND written with 6, 0x102, 0x80000002 or 0xFFFFFFFE starts a
+       write, and with 5, 0x101 or 0x80000001 a read, with ``apb_pslverr`` 0,
+       because the command was decoded from bits 1:0 alone.
+     - serious
+     - The whole value is compared with 1 and 2. No other register decodes a
+       written value from part of its bits.
+     - The ``apb_collisions`` run (refused commands), which fails on release
+       1.4's RTL with seven errors.
+   * - N2
+     - An ``apb_rst_n`` pulse of 0.5 to 3 ns cuts an access, and the master,
+       reset by the same pin, starts its next access at the first edge after
+       the pin rises. The synchronized reset rises only at the third edge, so
+       the APB slave, still waiting on the cut access, answers the new one
+       with its acknowledge, error and read data (0x391 for a read of
+       PREAMBLE_Y_LOW), and the reset then drops the new request.
+     - serious
+     - The slave leaves an abandoned access without an answer, holds a new
+       request until the old acknowledge has arrived, and takes none while
+       its reset synchronizer's plain stages see the pin low.
+     - The ``apb_reset`` run (20 short pulses at two positions, each access
+       cycle cut), which fails on release 1.4's RTL with 20 errors.
+   * - N3
+     - The APB side relied on seeing the core reset no later than the
+       acknowledge change that it causes, which came one core cycle after the
+       reset, while the constraints bounded each of the two crossings by
+       10 ns on its own. A reset arriving more than about 1 ns after the
+       acknowledge lets an edge complete a waiting write that the core never
+       performed, with the previous access's error flag and read data.
+     - serious
+     - The core clears its acknowledge only after the reset has been asserted
+       16 cycles in a row, longer than the bound. Every pair of synchronized
+       bits whose order the logic relies on is listed with its lead and
+       bound (specification, Ordered crossings).
+     - ``make crossing-order`` at SS and FF, and ``slack`` and
+       ``constrained`` for the bounds.
+   * - N4
+     - A core reset re-asserted a few ns after one ends: the echo still high
+       from the first reset satisfies the rule as the notes worded it, and a
+       write was performed twice in the reviewer's simulation of that
+       wording. The RTL reads the echo only from the reset's last cycle and
+       passed 810 placements, but failed 56 of 3,220 once the two crossings
+       took 12 ns together, 1 ns more than their bounds allowed.
+     - moderate
+     - The notes give the rule as the RTL has it. The core to APB bound is
+       3 ns instead of 10 ns, and the round trip is a row of Ordered
+       crossings.
+     - ``slack`` and ``constrained`` (the 3 ns bound), ``make
+       crossing-order``.
+   * - N5
+     - The plan did not state that the APB master is reset by ``apb_rst_n``.
+       A master that keeps its access through a pulse has it performed
+       twice (132 of 174 placements).
+     - moderate
+     - The interface specification requires it.
+     - Not simulated with such a master in the project's bench.
+   * - N6
+     - The outcome of an abandoned access was not given: performed if the
+       request had reached the core, dropped otherwise (42 of 174 placements
+       performed a write that got no answer).
+     - moderate
+     - The interface specification gives both outcomes and asks software
+       to read back.
+     - The short-pulse cases of the ``apb_reset`` run.
+   * - N7
+     - The synchronized reset rises at the fourth edge when the pin meets the
+       setup window of the first plain stage, and the end of a scan test
+       waited only three edges, so ``test_mode`` could fall before the core
+       reset holds ``ce`` low.
+     - moderate
+     - The test waits four edges of each clock, and the documents give the
+       fourth edge.
+     - Analysis only; the end-of-scan-test bench has no metastability.
+   * - N8
+     - The notes assumed a core reset longer than one APB period, but the
+       acknowledge is cleared only in the 17th reset cycle.
+     - minor
+     - The notes give 17 cycles; the synchronizer holds 33.
+     - ``reset-check``.
+   * - N9
+     - Ordered crossings gave 16 cycles and two APB periods where the leads
+       are 17 cycles and three periods.
+     - minor
+     - Corrected.
+     - ``make crossing-order``.
+   * - N10
+     - The crossing constraints said that the acknowledge and the core reset
+       share one synchronizer.
+     - minor
+     - The comment gives the lead and the bound.
+     - Reading.
+   * - N11
+     - The register map said that unlisted bits are ignored on write, which
+       SRAM_COMMAND no longer does.
+     - minor
+     - SRAM_COMMAND is excepted.
+     - Reading.
+   * - N12
+     - An indirect command accepted but not yet issued is dropped by a core
+       reset, which no document said.
+     - minor
+     - The core reset row says so.
+     - Not run.
+   * - N13
+     - The interface gave the reset release as about 36 edges, the
+       specification as the 37th or 38th.
+     - minor
+     - Both give the 37th or 38th.
+     - Reading.
+   * - N14
+     - Ordered crossings named ``make crossing-order`` before its script was
+       in the tree.
+     - minor
+     - The script and target are committed with the release.
+     - ``make crossing-order`` in ``make signoff``.
+

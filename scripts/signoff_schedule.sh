@@ -80,7 +80,7 @@ check_lane &
 check_process=$!
 
 # LAYOUTS
-# Each release is an ECO on the layout before, so the builds run in order. Once the last is
+# A later release is built on the layout before, so the builds run in order. Once the last is
 # built, its threads go to the second sign-off slot.
 for release in $SIGNOFF_RELEASES; do
   split $release

@@ -1,24 +1,20 @@
 # SIGN-OFF
-# A clean checkout builds release 1.0 to GDS and its views, then releases 1.1 to 1.4, each as an
-# ECO on the layout of the one before. Once a release is built, the sign-off command and the
-# project's own checks run on it beside the next build, and the spare-cell report on each
-# layout that holds spares. Every step runs even after a failure, and the last line counts
-# them. Each release is release:ECO:results.
-SIGNOFF_CHECKS := scan-check reset-check clock-report gray-report check-views vt-mix check-floorplan
-SIGNOFF_RELEASES := 1.0::build/flow 1.1:1:build/eco/flow 1.2:1.2:build/eco12/flow 1.3:1.3:build/eco13/flow \
-                    1.4:1.4:build/eco14/flow
-SPARE_RELEASES := 1.3 1.4
+# A clean checkout builds the layout to GDS and its views. The sign-off command and the
+# project's own checks then run on it side by side, the spare-cell report included. Every step
+# runs even after a failure, and the last line counts them. A release is release:ECO:results,
+# and the scheduler also takes several, each built on the one before.
+SIGNOFF_CHECKS := scan-check reset-check clock-report gray-report crossing-order check-views vt-mix check-floorplan
+SIGNOFF_RELEASES := 2.0::build/flow
+SPARE_RELEASES := 2.0
 
 # THREADS
-# The builds keep the flow's eight threads. The first sign-off slot runs beside them from the
-# first layout on, and the second takes their threads once the last layout is built, so that
-# no more than 14 threads are asked for at a time. A sign-off at -j 8 took up to 19 GB and one
-# at -j 4 should take about 16 GB, which leaves room for the checks on a 47 GB machine. The own
-# checks run one at a time, in release order.
+# The build takes the flow's eight threads. The first sign-off slot waits for the layout and
+# then runs at -j 8, which took up to 19 GB, beside the own checks at four threads each, one
+# at a time. The second slot finds nothing left to claim.
 SIGNOFF_BUILD_THREADS := 8
-SIGNOFF_SLOT1_JOBS := 4
+SIGNOFF_SLOT1_JOBS := 8
 SIGNOFF_SLOT2_JOBS := 8
-SIGNOFF_CHECK_THREADS := 2
+SIGNOFF_CHECK_THREADS := 4
 
 # Each step writes its own log under SIGNOFF_LOGS, and schedule.log there holds the start and
 # end of every step.
@@ -37,9 +33,9 @@ signoff:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
-SIGNOFF_CONFIG := signoff/kilauea_upt$(if $(ECO),$(if $(filter 1.2 1.3 1.4,$(ECO)),_$(ECO),_eco)).toml
+SIGNOFF_CONFIG := signoff/kilauea_upt.toml
 
-signoff-run:
+signoff-run: $(BENCH_SRC)/patched
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The Gray-bus report reads the parasitics that the flow extracted from the final layout, at both

@@ -9,12 +9,12 @@
 # asynchronous to each other.
 #
 # clock        SS min  SS mean   SS max   FF min  FF mean   FF max
-# apb_clk        62.4     74.0     74.9     36.1     42.7     43.6
-# core_clk      194.4    233.9    254.2    111.1    134.1    145.8
-# lane0_clk      93.3    113.1    114.3     53.1     64.4     66.3
-# lane1_clk      95.1    113.1    114.3     53.1     63.9     65.3
-# lane2_clk      88.8    106.9    108.9     49.7     60.6     62.9
-# lane3_clk      87.1    104.0    105.3     48.6     58.3     60.2
+# apb_clk        62.8     74.0     74.6     36.0     42.3     42.8
+# core_clk      204.9    249.6    272.7    117.4    144.6    162.0
+# lane0_clk      73.0     88.8     90.5     42.3     51.3     53.1
+# lane1_clk      73.7     89.3     90.6     42.7     51.6     53.1
+# lane2_clk      74.2     89.9     91.3     42.8     51.8     53.3
+# lane3_clk      77.0     93.7     95.2     43.9     53.7     55.3
 
 # CORE CLOCK
 create_clock -name core_clk -period 1000 [get_ports {core_clk}]
@@ -160,13 +160,17 @@ set_false_path -hold -from [get_ports {apb_rst_n}]
 # the same 800 ps limit.
 #
 # APB TO CORE, 1000 ps. The request toggle, the echo of a core reset and the APB domain's own reset
-# are levels into two-flop synchronizers in the core, bounded by one core period.
+# are levels into two-flop synchronizers in the core, bounded by one core period. The APB side
+# clears its request an APB period after its reset rises, and releases the echo three APB periods
+# after clearing the request, so the core sees each order with the bound to spare.
 #
 # APB TO CORE, 1000 ps. Address, data and direction are held from one request toggle to the next,
 # and the core takes them only after its synchronizer has seen the toggle.
 #
-# CORE TO APB, 10000 ps. The acknowledge toggle and the core reset share one synchronizer on the APB
-# clock, bounded by one APB period.
+# CORE TO APB, 3000 ps. The acknowledge toggle and the core reset pass separate synchronizer flops
+# on the APB clock, and the APB side must see the reset first. The core clears the acknowledge 17
+# core cycles into a reset, so a bound of three core periods on each keeps that order by 14 ns, and
+# keeps the echo of one core reset ahead of the next.
 #
 # CORE TO APB, 10000 ps. Read data and the error flag are held while the acknowledge is steady, and
 # the APB side takes them only after its synchronizer has seen the toggle.
