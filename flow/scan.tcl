@@ -86,25 +86,34 @@ proc is_scan_flop {inst} {
 }
 
 # A flop whose D comes from a flop of another domain, or from a reset synchronizer cell, is the
-# first stage of a synchronizer: no chain may end on it.
+# first stage of a synchronizer: no chain may end on it. Synthesis buffers a pointer that fans
+# out to several lanes, so the source is traced back through buffers and inverters.
 proc is_first_stage {inst domain_of} {
   upvar $domain_of domain
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match DFFASR* $master]} {
+        return 1
+      }
+      set source [$driver getName]
+      if {[info exists domain($source)]} {
+        return [expr {$domain($source) ne $domain([$inst getName])}]
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      }
     }
-    set driver [$iterm getInst]
-    if {[string match DFFASR* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set source [$driver getName]
-    if {[info exists domain($source)] && $domain($source) ne $domain([$inst getName])} {
-      return 1
-    }
+    set net $next
   }
   return 0
 }
