@@ -63,6 +63,22 @@ views and are estimates.
 
 ## What is closed and what is open
 
+Release 2.0 is in progress and not signed off. Its RTL (rtl/, with the three
+register-interface mends), bench patch (eco/2.0/bench.patch), flow (fill,
+leakage recovery and spare cells as stages, macro gates hung by the tree
+step, the frozen outline), constraints (3 ns core to APB bound) and
+sign-off configuration are committed. On the layout of commit bb6ecbf
+(working build, not a clean checkout) the sign-off passed lock, design,
+bench, coverage, mutants, placement, size (62,844 synthesized cells), grid,
+structure, equiv, lvs, macros, rebuilt, slack (setup +45.3 ps, hold +12.6 ps
+on the first full layout), corners, clocks, electrical, sdc, constrained,
+exceptions, routing and drc, and failed crossings because a scan chain ended
+on a synchronizer's first stage. Commit fixing the stitcher then stopped the
+spare-cell stage with "chain 4 does not end on its scan output", which is
+open. Power, IR, gatesim, goals and record of release 2.0 were not run, the
+crossing-order report is not in the tree, and no clean-checkout run exists.
+The table below is still that of releases 1.0 to 1.4.
+
 Closed: run 012 built the five releases from a clean checkout of a866c8a,
 with the sign-offs and own checks side by side in 181 minutes, and gave
 SIGNOFF PASS under the release bars for releases 1.0 to 1.3, in func and
