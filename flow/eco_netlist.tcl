@@ -247,9 +247,10 @@ proc register_leaf {net} {
 }
 
 # SCAN CHAINS
-# A chain link runs from a flop's QN to the next SI, directly or through buffers that hold
-# repair put on it. Each link is given as the pin where it leaves the net and the SI that it
-# reaches, and whether every cell on the way drives that link alone.
+# A chain link runs from a flop's QN to the next SI, directly or through the buffers and
+# inverters that repair put on it, the kit's clock inverters among them. Each link is given as
+# the pin where it leaves the net and the SI that it reaches, and whether every cell on the way
+# drives that link alone.
 proc chain_links {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -261,7 +262,7 @@ proc chain_links {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|(CK)?INV)} [[$inst getMaster] getName]]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -304,7 +305,7 @@ proc write_chain_record {file} {
     # The scan output may sit behind port buffers or an inverter.
     set end [[$block findBTerm "scan_out\[$chain\]"] getNet]
     while {$end ne $net && [driver_of $end] ne "NULL"
-           && [regexp {^(BUF|HB|INV)} [[[[driver_of $end] getInst] getMaster] getName]]} {
+           && [regexp {^(BUF|HB|(CK)?INV)} [[[[driver_of $end] getInst] getMaster] getName]]} {
       set end [[[[driver_of $end] getInst] findITerm A] getNet]
     }
     if {$net ne $end} {

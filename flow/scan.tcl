@@ -106,7 +106,7 @@ proc is_first_stage {inst domain_of} {
       if {[info exists domain($source)]} {
         return [expr {$domain($source) ne $domain([$inst getName])}]
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|HB|(CK)?INV)} $master]} {
         set input [$driver findITerm A]
         if {$input ne "NULL"} {
           set next [$input getNet]
