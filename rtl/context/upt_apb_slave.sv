@@ -28,8 +28,8 @@ module upt_apb_slave (
 
   // CORE STATE SEEN ON THE APB CLOCK
   // A core reset is seen no later than the acknowledge change that it causes, because the
-  // register file clears ack only after the reset has been asserted for longer than the APB
-  // period that bounds each of the two crossings.
+  // register file clears ack only in the 17th cycle of the reset, later than the three core
+  // periods that bound each of the two crossings (specification, Ordered crossings).
   logic core_reset_seen;
   logic ack_seen;
 

@@ -136,9 +136,10 @@ module upt_register_file
   // ACKNOWLEDGE UNDER A CORE RESET
   // The APB side takes the core reset and the acknowledge through one synchronizer each, and
   // must see the reset no later than the acknowledge change that the reset causes. Each of the
-  // two crossings is bounded by one APB period, so a core reset clears ack only after it has
-  // been asserted for ACK_CLEAR_CYCLES core cycles in a row, more than that period. The reset
-  // lasts at least 33 cycles, so ack is cleared before the reset is released.
+  // two crossings is bounded by three core periods, so a core reset clears ack only after it
+  // has been asserted for ACK_CLEAR_CYCLES core cycles in a row, in its 17th cycle, which leads
+  // the reset by more than that bound (specification, Ordered crossings). The reset lasts at
+  // least 33 cycles, so ack is cleared before the reset is released.
   localparam int ACK_CLEAR_CYCLES = 16;
 
   logic [ACK_CLEAR_CYCLES-1:0] reset_history;

@@ -297,7 +297,7 @@ module tb;
       repeat (8) @(negedge core_clk);
       apb_running = 1'b1;
     end else begin
-      // Both resets for at least three edges of each clock
+      // Both resets for at least four edges of each clock (specification, Macros in a scan test)
       apb_rst_n   = 1'b0;
       apb_running = 1'b1;
       repeat (4) @(posedge apb_clk);
