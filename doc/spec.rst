@@ -393,17 +393,30 @@ Request cleared, echo released        the echo stays high while     3 APB       
 (into ``core_clk``)                   the APB side sees the core    periods
                                       reset, 30 or 40 ns
 Echo of one core reset, start of      the core reset lasts at       33 core     3 ns
-the next (round trip)                 least 33 cycles, the echo     cycles      and
-                                      follows within three APB                  1 ns
-                                      periods and the two bounds
+the next (round trip)                 least 33 cycles; an echo      cycles      and
+                                      that falls before the APB                 1 ns
+                                      side sees the next reset
+                                      reaches the core within two
+                                      APB and two core periods
+                                      and the two bounds
 Lane reset, write pointer cleared     the pointer is cleared at     1 lane      1 ns
 (into ``core_clk``)                   the lane edge after the       period
                                       reset state rises
 ====================================  ============================  ==========  ======
 
 The core to APB bound of 3 ns is tighter than the APB period so that the
-round trip of the fourth row fits inside the shortest core reset. The first
-row holds for an APB period of up to 14 ns.
+round trip of the fourth row fits inside the shortest core reset: 20 ns and
+2 ns of synchronizer periods and 4 ns of bounds leave 7 ns of the 33 cycles.
+The first row holds for an APB period of up to 14 ns.
+
+The report counts each time from the launching clock edge. The first change
+is taken at its latest: clock latency at its register, the longest data path
+and the setup time of its synchronizer flop, less the earliest clock arrival
+there. The second is taken at its earliest: the lead, its register's clock
+latency, the shortest data path, less the hold time and the latest clock
+arrival at its flop. The margin is the second less the first, and the round
+trip's margin is the lead less the synchronizer periods and the latest times
+of its two crossings. A pair without a path, or with no margin, fails.
 
 Clock gates
 -----------

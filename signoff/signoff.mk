@@ -48,6 +48,28 @@ gray-report: $(FLOW_RESULTS)/6_final.ss.spef $(FLOW_RESULTS)/6_final.ff.spef
 	  GRAY_REPORT=$(FLOW_RESULTS)/views/gray_bus_report.txt openroad -exit -threads $(GRAY_THREADS) scripts/gray_bus_report.tcl
 	cat $(FLOW_RESULTS)/views/gray_bus_report.txt
 
+# The ordered crossings of the specification, with the margin of each pair on the final layout,
+# one corner a session. A pair without margin, or without a path, fails the report.
+CROSSING_THREADS ?= 4
+.PHONY: crossing-order
+
+crossing-order: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.ss.spef $(FLOW_RESULTS)/6_final.ff.spef
+	@mkdir -p $(FLOW_RESULTS)/views $(FLOW_RESULTS)/logs
+	@rm -f $(FLOW_RESULTS)/views/crossing_order_report.txt $(FLOW_RESULTS)/crossing_order_*.txt
+	@status=0; for corner in ss ff; do \
+	  FLOW_CORNERS=$$corner CROSSING_ORDER_REPORT=$(FLOW_RESULTS)/crossing_order_$$corner.txt \
+	    $(PNR) -exit -threads $(CROSSING_THREADS) scripts/crossing_order_report.tcl \
+	    > $(FLOW_RESULTS)/logs/crossing_order_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(FLOW_RESULTS)/crossing_order_$$corner.txt ]; then \
+	    cat $(FLOW_RESULTS)/crossing_order_$$corner.txt >> $(FLOW_RESULTS)/views/crossing_order_report.txt; \
+	  else \
+	    status=1; echo "crossing order report at $$corner failed to run" >> $(FLOW_RESULTS)/views/crossing_order_report.txt; \
+	    tail -5 $(FLOW_RESULTS)/logs/crossing_order_$$corner.log; \
+	  fi; \
+	done; \
+	grep -E "^(ss|ff) " $(FLOW_RESULTS)/views/crossing_order_report.txt; \
+	echo "crossing order $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
 # The two Murphi models of the context store run outside CI.
 model:
 	formal/run_models.sh
