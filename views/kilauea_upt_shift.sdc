@@ -9,12 +9,12 @@
 # asynchronous to each other.
 #
 # clock        SS min  SS mean   SS max   FF min  FF mean   FF max
-# apb_clk        62.8     74.0     74.6     36.0     42.3     42.8
-# core_clk      204.9    249.6    272.7    117.4    144.6    162.0
-# lane0_clk      73.0     88.8     90.5     42.3     51.3     53.1
-# lane1_clk      73.7     89.3     90.6     42.7     51.6     53.1
-# lane2_clk      74.2     89.9     91.3     42.8     51.8     53.3
-# lane3_clk      77.0     93.7     95.2     43.9     53.7     55.3
+# apb_clk        61.5     72.4     73.0     35.4     41.4     42.1
+# core_clk      197.3    238.8    258.8    115.4    140.0    151.9
+# lane0_clk      74.6     90.7     92.0     42.7     52.0     53.6
+# lane1_clk      74.2     89.6     90.6     43.1     51.8     52.9
+# lane2_clk      74.4     90.5     91.9     42.9     52.1     53.4
+# lane3_clk      78.5     94.7     96.0     44.7     53.7     55.4
 
 # CORE CLOCK
 create_clock -name core_clk -period 10000 [get_ports {core_clk}]
