@@ -35,7 +35,7 @@ SIGNOFF_JOBS ?= 8
 
 SIGNOFF_CONFIG := signoff/kilauea_upt.toml
 
-signoff-run: $(BENCH_SRC)/patched
+signoff-run: bench-src
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # The Gray-bus report reads the parasitics that the flow extracted from the final layout, at both
