@@ -168,3 +168,13 @@ Area is the standard-cell area without macros.
      - 0
      - 73,989
      - 10,765
+   * - 014 release 2.0, new layout from the RTL, working tree with an empty build
+     - af0c5c5
+     - GDS and views, SIGNOFF FAIL (record only), then SIGNOFF PASS with ``--record``
+     - +47.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 74,866
+     - 10,817

@@ -63,6 +63,22 @@ kilauea_upt-1.4,setup_slack_ns,0.037586
 kilauea_upt-1.4,synth_cells,62891
 kilauea_upt-1.4,timed_endpoints,45710
 kilauea_upt-1.4,wire_length_um,467532
+kilauea_upt-2.0,bench_symbols_per_cycle,1
+kilauea_upt-2.0,bench_traffic_end_ns,18115.5
+kilauea_upt-2.0,bench_traffic_start_ns,14228.4
+kilauea_upt-2.0,cell_area_um2,10817.4
+kilauea_upt-2.0,core_area_um2,30262.2
+kilauea_upt-2.0,die_area_um2,31814.9
+kilauea_upt-2.0,excepted_endpoints,732
+kilauea_upt-2.0,exceptions,24
+kilauea_upt-2.0,hold_slack_ns,0.012217
+kilauea_upt-2.0,max_delays_ns,44.8
+kilauea_upt-2.0,period_ns,1
+kilauea_upt-2.0,power_mw,32.5629
+kilauea_upt-2.0,setup_slack_ns,0.04739
+kilauea_upt-2.0,synth_cells,62508
+kilauea_upt-2.0,timed_endpoints,45774
+kilauea_upt-2.0,wire_length_um,464144
 kilauea_upt-eco,bench_symbols_per_cycle,1
 kilauea_upt-eco,bench_traffic_end_ns,18115.5
 kilauea_upt-eco,bench_traffic_start_ns,14228.4
