@@ -10,6 +10,9 @@ this outline from the netlist frozen at RTL freeze, at 53% utilization and
 widths, budgets and the register map are in the interface specification.
 Every figure in these notes is from run 006, the sign-off of release 1.0
 (commit b473935 from a clean checkout), unless another run is named.
+Release 2.0 is a new layout: its section at the end gives the pins, clock
+insertion, power and scan chains that replace those below for a top that
+takes release 2.0.
 
 Outline and pins
 ================
@@ -583,3 +586,84 @@ Macro                  Spares                 Tap on the test_mode tree     New 
 The ``ce`` column is the wire from the macro's hold buffer to the AND2 and
 on to the CE pin, which was 3 to 9 um before. ``build/eco14/flow/eco_ce_plan.tsv``
 lists the nets of each macro.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the RTL with the register-interface mends of
+the release notes, built by one flow from synthesis to GDS. For the chip the
+outline, the supply pins, the pin edges, layers and groups, the port budgets
+and the register map are release 1.4's, and the interface specification
+gives the three changed rules. The top takes the new abstract, since 145 of
+the 268 pins moved along their edge. Its views are in ``views/``, written
+by ``make views`` and copied by ``make views-commit``. The figures below are
+from run 014, the sign-off of the layout of commit af0c5c5, and from the
+project's own checks on the same layout.
+
+Pins
+----
+
+=======  ===================================  ======  ====================
+Edge     Group                                Pins    Span (um)
+=======  ===================================  ======  ====================
+West     ``lane0_*`` (clock, reset, data)     26      y = 131.7 to 134.1
+West     ``lane1_*``                          26      y = 105.3 to 107.7
+West     ``lane2_*``                          26      y = 68.7 to 71.1
+West     ``lane3_*``                          26      y = 32.2 to 34.6
+North    ``grant_*``                          25      x = 85.5 to 99.5
+North    ``core_clk``, ``core_rst_n``         2       x = 107.7 to 107.8
+North    ``apb_*``                            83      x = 110.8 to 118.7
+East     ``sb_*``                             24      y = 63.2 to 83.1
+South    ``scan_en``, ``test_mode``,          28      x = 4.2 to 47.0
+         ``scan_in``, ``scan_out``
+=======  ===================================  ======  ====================
+
+The spans are those that ``make picture`` prints for the final layout. The
+largest moves against release 1.4 are ``sb_data`` (19.9 um), ``grant_length``
+(9.3 um) and ``grant_onu`` (7.2 um). No pin changed edge or layer.
+
+Clock insertion
+---------------
+
+==============================  ===========  ======================  ======================
+Clock                           Budget (ps)  As built, SS (ps)       As built, FF (ps)
+==============================  ===========  ======================  ======================
+``core_clk``                    350          197 to 259, mean 239    115 to 152, mean 140
+``lane0_clk`` to ``lane3_clk``  350          74 to 96, means 90      43 to 55, means 52
+                                             to 95                   to 54
+``apb_clk``                     no limit     62 to 73, mean 72       35 to 42, mean 41
+==============================  ===========  ======================  ======================
+
+The core clock reaches 9,490 sinks, 7,257 of them behind clock gates, with
+61.5 ps of skew at SS. The SRAM clock pins arrive from 214 to 259 ps at SS
+and from 122 to 152 ps at FF, with a slew of 39 to 48 ps at SS. The tree
+step put an ICGx6p67DC LVT gate beside five macros and an ICGx5 SLVT gate
+beside ``u_slip``. The 213 spare flops hang on register leaves of their
+unit's branch. The sign-off reads the core clock's latency as 221 ps at SS.
+
+Ordered crossings
+-----------------
+
+``make crossing-order`` gives the margin of each pair of the specification's
+Ordered crossings. The smallest at SS are 1,767.6 ps for a lane reset ahead
+of its write pointer (lane 3, lead 2,000 ps), 9,912.7 ps for the APB reset
+ahead of the request, and 16,637.8 ps for the core reset ahead of the
+acknowledge. The echo's round trip keeps 10,403 ps of its 33 cycles. At FF
+every margin is larger.
+
+IR drop, power and test
+-----------------------
+
+* The static IR drop is 0.28% on each rail (1.76 mV).
+* On the workload run the block takes 32.563 mW at SS: 23.80 mW in the
+  macros, 2.05 mW in the clock tree, 4.68 mW in the other sequential cells
+  and 2.04 mW in combinational logic. Leakage is 1.229 mW. The leakage
+  recovery swapped 59,496 cells to RVT, so a flat timing run at the top
+  reads the kit's RVT Liberty as well as the LVT and SLVT.
+* The 13 scan chains keep their ports and clocks. Chains 0, 2 and 5 have
+  1,158 flip-flops, chains 1, 3, 4, 6 and 7 have 1,159, chains 8 to 11 have
+  430 and chain 12 has 95. Chains 1, 3, 4, 6, 7 and 12 have an odd length
+  and invert the pattern at their output. The tester needs the new chain
+  lengths and output senses. No chain ends on a synchronizer's first stage.
+* The timing models differ from the block by 0.48 ps at most over the 60
+  rows of ``make check-views``.

@@ -9,6 +9,83 @@ later ones from patched copies of the sources. The targets and each
 release's figures are in the README's table of targets and results, and each
 release's hand-off is described in the integration notes.
 
+Release 2.0
+===========
+
+Release 2.0 is a new layout built from the RTL, not an ECO. It mends three
+faults of release 1.4's register interface, which change the register file
+and the APB slave and so could not be made with the spares:
+
+* SRAM_COMMAND started a read or a write from bits 1:0 alone, so 6, 0x102
+  or 0x80000002 started a write. Only the whole values 1 and 2 start a
+  command now. Any other value ends in ``apb_pslverr`` and changes nothing.
+* A pulse of ``apb_rst_n`` shorter than three APB cycles left the APB slave
+  waiting, and it answered the master's next access with the abandoned
+  one's acknowledge, error flag and read data. An access that its master
+  abandons now gets no answer, a new request waits for the old
+  acknowledge, and no request is taken while the reset synchronizer's
+  plain stages see the pin low.
+* A core reset cleared the core's acknowledge one cycle after the reset,
+  while the two crossings to the APB side were bounded by 10 ns each, so
+  only their wires ordered them. The core clears it in the 17th reset cycle
+  now, the core to APB crossings are bounded by 3 ns, and every pair of
+  synchronized bits whose order the logic relies on is listed with its lead
+  and bound (specification, Ordered crossings). ``make crossing-order``
+  reports the margin of each pair on the final layout at SS and FF.
+
+The RTL of releases 1.1, 1.2 and 1.4 is folded into ``rtl/``, and the bench
+copy takes ``eco/2.0/bench.patch`` after the patches of releases 1.1 and
+1.4: refused SRAM_COMMAND values in the ``apb_collisions`` run, which fails
+on release 1.4's RTL with 7 errors, and 20 short APB reset pulses in the
+``apb_reset`` run, which fails on it with 20 errors. ``make finish`` builds
+the layout from synthesis in one flow. The clock tree step hangs each SRAM's
+own clock gate beside its clock pin and sizes it, and fill, leakage
+recovery (release 1.2's swap to RVT) and release 1.3's spare cells are stages
+of the flow. The outline is the one frozen at RTL freeze, the same die as
+releases 1.0 to 1.4. The ECO scripts and patches of releases 1.1 to 1.4 stay
+in the tree and run at commit 896222c (``eco/README.rst``).
+
+What changed for the chip
+-------------------------
+
+Software sees the three mends above. The block is a new placement, clock
+tree and route of the same function with 16 more flops: the die, the pin
+edges, layers and groups are release 1.4's, but 145 of the 268 pins moved
+along their edge, the ``sb_data`` pins by up to 19.9 um, so the top takes
+the new abstract. Figures of run 014 on the layout of commit af0c5c5:
+32.563 mW on the workload at SS (release 1.4 32.474 mW), 23.7965 mW in the
+macros as before, 1.229 mW of leakage (1.204 mW), setup +47.4, +251.4 and
++307.4 ps at SS, TT and FF, +617.9 ps in shift, hold +12.2 ps, IR drop
+0.28%, 74,866 placed cells and 464,144 um of wire. The integration notes
+give the clock insertion, the pins and the chains (Release 2.0).
+
+Known weaknesses
+----------------
+
+Release 2.0 keeps the weaknesses of releases 1.0 to 1.4 that concern what
+it still holds, and adds these:
+
+* The Murphi message model of the context store does not model an
+  abandoned APB access, so the new rule for it is checked only by the
+  bench's 20 short APB reset pulses.
+* The fresh review of the plan found that an APB master which keeps its
+  access through a pulse of ``apb_rst_n`` has it performed twice. The
+  interface specification requires the master to be reset by
+  ``apb_rst_n``; the bench has no master that breaks the rule (design
+  review record, N5).
+* The end of a scan test waits four edges of each clock, because the
+  synchronized reset can rise at the fourth edge. The end-of-scan-test bench
+  has no metastability and shows only the order.
+* The crossing-order report takes the fixed part of the echo's round trip
+  (two APB and two core periods) from the analysis in the specification, not
+  from a simulation of the synchronizers.
+* The leakage recovery swapped 59,496 cells to RVT. Leakage is 1.229 mW,
+  0.025 mW above release 1.4's, within the goal of 1.240 mW.
+* One control mutant survives, as in release 1.4 (the reset value of
+  ``ce_q`` in ``u_err``'s statistics port).
+* The spare report's reach per unit and the spare probe's cost per um were
+  measured on release 1.3's layout; on this layout only the report ran.
+
 Release 1.4
 ===========
 
