@@ -178,3 +178,13 @@ Area is the standard-cell area without macros.
      - 0
      - 74,866
      - 10,817
+   * - 015 clean checkout, release 2.0 with the release bars
+     - ac4aa34
+     - GDS and views, SIGNOFF PASS (release), every own check passed
+     - +47.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 74,866
+     - 10,817
