@@ -2,17 +2,21 @@
 Release notes
 =============
 
-Kilauea-UPT has five signed-off releases. Release 1.0 is built from the RTL
-as frozen at commit 481d7e9, and each later release is an ECO on the routed
-layout of the one before it. All five are built from the same checkout, the
-later ones from patched copies of the sources. The targets and each
-release's figures are in the README's table of targets and results, and each
-release's hand-off is described in the integration notes.
+Kilauea-UPT has six signed-off releases. Release 1.0 is built from the RTL
+as frozen at commit 481d7e9, releases 1.1 to 1.4 are ECOs on the routed
+layout of the release before, built at commit 896222c from patched copies of
+the sources, and release 2.0 is a new layout from the RTL. The targets and the
+figures of releases 2.0 and 1.4 are in the README's table of targets and
+results, those of the earlier releases in the runs table, and each release's
+hand-off is described in the integration notes.
 
 Release 2.0
 ===========
 
-Release 2.0 is a new layout built from the RTL, not an ECO. It mends three
+Release 2.0 is commit ac4aa34, a new layout built from the RTL, not an ECO.
+From a clean checkout of it, ``make signoff SIGNOFF_FLAGS=--release`` built
+the layout and gave SIGNOFF PASS under the release bars, with every own
+check passed on its layout (run 015). It mends three
 faults of release 1.4's register interface, which change the register file
 and the APB slave and so could not be made with the spares:
 
