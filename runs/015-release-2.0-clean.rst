@@ -48,3 +48,7 @@ checks, 0 misses), ``make end-sequence-check`` (all 24 words kept),
 ``make equivalence`` and ``make equivalence-placed`` (both EQUIVALENT), and
 ``make ce-report``, whose CE pins keep at least 397.2 ps of setup at SS and
 46.1 ps of hold at FF in the func mode.
+
+After the run, ``.ci/run`` passed 10 of 10 steps in a fresh clone of
+ac4aa34 with an empty ``HOME`` and an empty build, in 16 minutes (19:13 to
+19:29 UTC).

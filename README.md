@@ -66,6 +66,8 @@ synthesis to GDS and views and gave SIGNOFF PASS under the release bars for
 kilauea_upt-2.0, in func and shift mode at SS, TT and FF with extracted
 parasitics and 5% OCV, and every own check of the project passed on its
 layout, the crossing-order and spare-cell reports included (run 015, in 52 minutes).
+`.ci/run` passed 10 of 10 steps in a fresh clone of ac4aa34 with an empty
+HOME.
 Its figures equal those of run 014 in the working tree. The three faults of
 release 1.4's register interface are mended in the RTL, each with a bench
 run that fails on release 1.4's RTL (7 and 20 errors), and the margins of
