@@ -297,7 +297,7 @@ Reset alone          Effect                                              In the 
 An access that meets the start of a core reset may have been performed just
 before it and still end in ``apb_pslverr``. The APB side sees a core reset no
 later than the acknowledge change that it causes, because the core clears its
-acknowledge only after the reset has been asserted for 16 core cycles, longer
-than the one APB period that bounds each of the two crossings. The reset lasts
-at least 33 core cycles, so the cleared acknowledge reaches the APB side
-before the reset is released.
+acknowledge only in the 17th cycle of the reset, which trails the reset by
+more than one APB period and the 3 ns bound on each crossing (specification,
+Ordered crossings). The reset lasts at least 33 core cycles, so the cleared
+acknowledge reaches the APB side before the reset is released.
